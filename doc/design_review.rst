@@ -1,0 +1,89 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases through it: budgets, area against the floorplan, clocks, resets and the design's own hazards. Each row below is a fault that a case showed, the change that the plan took, and the test or run in this repository that covers it. Bench runs are the ``+test=`` runs of ``tb/jericho_pke_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 1024-bit job with four elements starts pass p+1 while the tail still writes the top words of pass p. A mismatch early in pass p+1 replayed it from a bank whose top words still held an older pass, so the job ended wrong with one replay and no fault.
+     - serious
+     - Every pass in flight is discarded, and the replay starts from the oldest pass that is not yet verified, reading that pass's own input bank. The first write of pass p+1 comes after pass p is verified.
+     - Bench run ``faults`` (injections at limb steps of overlapped passes on element 0's sum and on the T, b, n and multiplier reads), ``model/replay_protocol.m``, ``model/replay_pipeline.m``, RTL assertions in ``pke_sequencer``
+   * - R2
+     - End-around addition folds 0x00FF and 0xFFFF to 0xFF, outside 0 to 254. An all-ones macro read passed its read check and the element checks stayed balanced on the same residues.
+     - serious
+     - A fold of 255 maps to 0, and a stored residue field of 255 is always a mismatch.
+     - Bench run ``faults`` (case ``corner1024`` with limbs 0x00FF, 0xFF00 and 0xFFFF, clean and with an injected read), RTL assertion that no residue byte written to a macro exceeds 254, ``tests/test_model.py``
+   * - R3
+     - The copy for ``R0 = R0^2`` wrote the R0 region before the last check of the last pass had returned, and a mismatch during the copy had no clean data to replay from.
+     - serious
+     - The copy starts only after every check of the last pass has returned. It is its own replay unit, replayed from the product bank and the borrow, which stay untouched until the copy ends clean.
+     - Bench run ``faults`` (tail subtraction at the last limb steps, copy reads of T and N, for a square and a product with both bit values), RTL assertion on ladder and result writes
+   * - R4
+     - One flipped modulus bit is flagged by the bank port and then by every element it passes, and counting flags raised FAULT after a single fault.
+     - serious
+     - The job counts replays, not flags. Check results carry their pass's tag, and flags from discarded passes are dropped.
+     - Bench run ``faults`` (each single injection ends with REPLAYS 1, no FAULT, a bit-exact result and CYCLES equal to the formula plus one replay)
+   * - R5
+     - ``cfg_rst_n`` falling just before the core edge that captures START cleared OPLEN, EXPLEN and START inside the capture window, and a START written during a core reset got OKAY and was lost.
+     - serious
+     - Registers that launch into the other domain are reset synchronously, each domain's reset state reaches the other through a two-stage synchroniser, and a START that meets a core reset gets SLVERR.
+     - Bench run ``resets`` (each reset at every core-cycle offset across a START and across a job-done event, START during a core reset)
+   * - R6
+     - Two 256x48 macros and the 256x16 macro with channels and halos made a south strip of 1,550 um against a core of about 1,545 um for three elements.
+     - serious
+     - Each strip holds two 256x48 macros, and the exponent macro is turned by 90 degrees against the west edge between the strips.
+     - ``make floorplan`` on the outline from the measured area, and ``scripts/check_floorplan.tcl``, which fails when a macro, halo or pin leaves its place
+   * - R7
+     - A bad result word 20 was first read by the stream after beats 0 to 19 had left, so a fault delivered 20 real beats and 44 zero beats.
+     - moderate
+     - The whole result region is read and checked before the first beat, and each beat is offered only after its own read check.
+     - Bench run ``faults`` (a single flip on the stream read of word 20, and a repeating one)
+   * - R8
+     - A job with an even modulus returned zeros right after the load, so its time differed from an odd-modulus job.
+     - moderate
+     - A job with an even modulus runs exactly as long as any other, with the step-0 check masked, and then returns zeros and ERROR.
+     - Bench run ``workload`` (``even1024`` against ``exp1024_a``)
+   * - R9
+     - A flipped bit on an exponent read processed the wrong key bit and streamed a wrong result with no mismatch.
+     - moderate
+     - Each exponent word's residue is stored in the free upper words of product bank A, and every exponent read is checked against it.
+     - Bench run ``faults`` (a single and a repeating flip on an exponent read)
+   * - R10
+     - ``scan_en`` held at 0 in func and at 1 in shift left its tree to every scan flop untimed.
+     - moderate
+     - Only ``test_mode`` is held in shift, and ``scan_en`` is a timed south input against both clocks.
+     - ``constraints/jericho_pke_shift.sdc``, ``signoff run --early`` in CI
+   * - R11
+     - A reset synchronised only on release falls at once and reaches registers near a cfg edge at different times, so OPLEN[0] can clear while OPLEN[1] and START survive, and the engine runs a 2048-bit job on 3072-bit operands without an error.
+     - serious
+     - Each reset is synchronised for assertion as well as release through two plain flip-flops, and every register of the domain is reset synchronously from there.
+     - ``rtl/pke_reset_sync.sv``, bench run ``resets`` (cfg reset at every core-cycle offset across a START), the crossings check of ``signoff``
+   * - R12
+     - With ``cfg_clk`` arriving 150 ps after ``core_clk`` at the block's pins, a path between the domains that closes with zero hold slack fails by 100 ps, and neither block sign-off nor top-level timing with the Liberty model shows it.
+     - serious
+     - The integration notes limit the skew between the two clock pins to 100 ps, and the constraints add it to the setup and hold uncertainty of every path between the two clocks.
+     - ``doc/integration.rst``, ``constraints/jericho_pke_func.sdc``, timing in ``signoff``
+   * - R13
+     - A START written just after ``core_rst_n`` falls was answered OKAY before the register file saw the engine's reset, and the engine in reset dropped it, so the host waited for ever.
+     - serious
+     - The write response to START is held until the engine accepts it, and a START that meets the engine's reset state first gets SLVERR.
+     - Bench run ``resets`` (a core reset at every offset across a START write)
+   * - R14
+     - A fault during the result stream, after some beats were taken, left open whether the remaining beats were zero or a full zero result followed, so the bridge and the block could disagree on the beat count.
+     - moderate
+     - Every remaining beat is zero, the total stays ``s/2`` beats, and FAULT is set before the last beat. The host uses no beat until STATUS reports success.
+     - Bench run ``faults`` (a repeating flip on the stream read of word 20), ``model/jericho_model.py``
+   * - R15
+     - An upset in one of the two borrow registers made them differ, and a copy replay from the stored borrow met the same difference again, so one transient raised FAULT.
+     - moderate
+     - Each copy replay first reads T and N once to compute the borrow again and reloads both registers before it writes any word. INJECT can flip one borrow register.
+     - Bench run ``faults`` (INJECT stream 11 on a square and on a product)

@@ -1,0 +1,57 @@
+Integrating Jericho-PKE
+=======================
+
+Jericho-PKE is delivered as one hard block with its GDS, an abstract LEF, Liberty models at the slow and fast corners, the final netlist and the block constraints. This page lists what you must provide around it at the chip level.
+
+Clocks
+------
+
+``cfg_clk`` must be ``core_clk`` divided by two at the chip's clock controller, with each ``cfg_clk`` rising edge on a ``core_clk`` rising edge. The block times every path between the two clocks as synchronous, with no synchroniser.
+
+The skew between the ``core_clk`` and ``cfg_clk`` pins of the block must stay within 100 ps at every corner, in both directions. The block constraints add these 100 ps to the setup and hold uncertainty of every path between the two clocks, so a larger skew at the pins breaks paths that the block's own sign-off passed. The Liberty model of the block does not contain its internal paths between the clocks, so top-level timing does not catch a larger skew.
+
+In scan shift both clock pins run at 25 MHz (40 ns).
+
+Resets
+------
+
+``core_rst_n`` and ``cfg_rst_n`` may be driven asynchronously. Each must stay low for its minimum time (``core_rst_n`` 8 ``core_clk`` cycles, ``cfg_rst_n`` 4 ``cfg_clk`` cycles) with the clocks running. The block synchronises both edges of each reset internally.
+
+Neighbours
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Neighbour
+     - Ports
+     - Budget inside the block
+   * - West
+     - Key-store DMA
+     - ``op_data``, ``op_valid``, ``op_ready``
+     - 3.4 ns input delay, 3.4 ns output delay
+   * - East
+     - Host bridge
+     - ``res_data``, ``res_valid``, ``res_ready``
+     - 3.8 ns output delay, 3.8 ns input delay
+   * - North
+     - Host interconnect
+     - ``s_axi_*``, ``irq``
+     - 6.8 ns each way of the 15.036 ns cfg period
+   * - South
+     - Test controller, resets
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, resets
+     - 40% of the period
+
+The AXI4-Lite port has no byte strobes, so the interconnect must issue full-word writes only. The host bridge must not use a result beat until STATUS reports the job done without FAULT or ERROR, because a job that faults during the result stream returns zero beats from the fault on.
+
+Power
+-----
+
+The supply pins VDD and VSS are on TopMetal1. The block draws nothing on TopMetal2, which is free for the chip's grid above it. The static IR drop inside the block counts against the chip's 3% budget per rail.
+
+Test
+----
+
+Hold ``test_mode`` at 0 and ``scan_en`` at 0 in functional mode. In shift mode hold ``test_mode`` at 1. The eight scan chains each run on one clock, and ``scan_out`` is constant 0 while ``test_mode`` is 0.

@@ -1,0 +1,425 @@
+Jericho-PKE interface
+=====================
+
+Jericho-PKE is controlled by a host over AXI4-Lite on ``cfg_clk``. It takes its operands from a stream on the west side and returns the result on a stream on the east side, both on ``core_clk``. This page gives what you see at every port and register, and what happens wherever two requests meet on one address or resource.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Engine clock, 133 MHz (7.518 ns)
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - Register clock, ``core_clk`` divided by two, rising edges aligned with ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Engine reset, active low
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - async
+     - Register reset, active low
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - Held at 0 in functional mode, at 1 in scan shift
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable, held at 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - Scan chain outputs, constant 0 while ``test_mode`` is 0
+   * - ``op_data``
+     - in
+     - 32
+     - core
+     - Operand beat, two 16-bit limbs, low limb in bits 15:0
+   * - ``op_valid``
+     - in
+     - 1
+     - core
+     - Operand beat valid
+   * - ``op_ready``
+     - out
+     - 1
+     - core
+     - Engine takes the beat
+   * - ``res_data``
+     - out
+     - 32
+     - core
+     - Result beat, same packing as ``op_data``
+   * - ``res_valid``
+     - out
+     - 1
+     - core
+     - Result beat valid
+   * - ``res_ready``
+     - in
+     - 1
+     - core
+     - Bridge takes the beat
+   * - ``s_axi_awaddr``
+     - in
+     - 8
+     - cfg
+     - Write address
+   * - ``s_axi_awvalid``, ``s_axi_awready``
+     - in, out
+     - 1
+     - cfg
+     - Write address handshake
+   * - ``s_axi_wdata``
+     - in
+     - 32
+     - cfg
+     - Write data, always a full word
+   * - ``s_axi_wvalid``, ``s_axi_wready``
+     - in, out
+     - 1
+     - cfg
+     - Write data handshake
+   * - ``s_axi_bresp``
+     - out
+     - 2
+     - cfg
+     - Write response, ``00`` OKAY or ``10`` SLVERR
+   * - ``s_axi_bvalid``, ``s_axi_bready``
+     - out, in
+     - 1
+     - cfg
+     - Write response handshake
+   * - ``s_axi_araddr``
+     - in
+     - 8
+     - cfg
+     - Read address
+   * - ``s_axi_arvalid``, ``s_axi_arready``
+     - in, out
+     - 1
+     - cfg
+     - Read address handshake
+   * - ``s_axi_rdata``
+     - out
+     - 32
+     - cfg
+     - Read data
+   * - ``s_axi_rresp``
+     - out
+     - 2
+     - cfg
+     - Read response, ``00`` OKAY or ``10`` SLVERR
+   * - ``s_axi_rvalid``, ``s_axi_rready``
+     - out, in
+     - 1
+     - cfg
+     - Read data handshake
+   * - ``irq``
+     - out
+     - 1
+     - cfg
+     - Interrupt, active high level
+
+The AXI4-Lite port has no ``WSTRB`` and no ``PROT`` signals. Every write updates the whole register, so the host bridge must issue full-word writes only.
+
+Registers
+---------
+
+Addresses are byte addresses. The two low address bits are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ID
+     - RO
+     - 0x4A504B01
+     - Block identifier and version
+   * - 0x04
+     - CONFIG
+     - RO
+     - see fields
+     - [3:0] NUM_ELEMENTS, [7:4] largest OPLEN (4)
+   * - 0x08
+     - CTRL
+     - WO, reads 0
+     - 0
+     - [0] START, write 1 to start a job
+   * - 0x0C
+     - STATUS
+     - RO
+     - 0
+     - [0] BUSY, [1] DONE, [2] FAULT, [3] ERROR, [4] ABORTED, [5] ENGINE_RESET
+   * - 0x10
+     - OPLEN
+     - RW
+     - 1
+     - [2:0] operand length in units of 1024 bits, 1 to 4
+   * - 0x14
+     - EXPLEN
+     - RW
+     - 1
+     - [12:0] exponent length in bits, 1 to 4096
+   * - 0x18
+     - IRQ_STATUS
+     - RW1C
+     - 0
+     - [0] DONE, [1] FAULT, [2] ERROR, [3] ABORTED
+   * - 0x1C
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - Same bit positions as IRQ_STATUS
+   * - 0x20
+     - CYCLES
+     - RO
+     - 0
+     - Compute cycles of the last job
+   * - 0x24
+     - REPLAYS
+     - RO
+     - 0
+     - [7:0] replays in the last job
+   * - 0x28
+     - INJECT
+     - RW
+     - 0
+     - [0] ARM, [1] REPEAT, [5:2] STREAM, [11:6] BIT, [20:12] STEP, [27:21] PASS, [30:28] ELEMENT
+   * - 0x2C
+     - INJECT_MUL
+     - RW
+     - 0
+     - [13:0] multiply index
+
+STATUS bits have these meanings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - BUSY
+     - A job has been accepted and its last result beat has not yet been accepted
+   * - 1
+     - DONE
+     - The last job ended with its last result beat accepted, cleared by START
+   * - 2
+     - FAULT
+     - The last job met a second mismatch and returned zeros
+   * - 3
+     - ERROR
+     - The last job had an even modulus and returned zeros
+   * - 4
+     - ABORTED
+     - The last job was ended by a core reset
+   * - 5
+     - ENGINE_RESET
+     - The engine is in reset now
+
+``irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set. Each IRQ_STATUS bit is set by its event and cleared only by writing 1 to it or by a cfg reset.
+
+CYCLES and REPLAYS are held in the engine. A core reset clears them, and a cfg reset does not.
+
+Write responses
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write
+     - Response
+     - Effect
+   * - OPLEN of 0 or 5 to 7
+     - SLVERR
+     - Register unchanged
+   * - EXPLEN of 0 or above 4096
+     - SLVERR
+     - Register unchanged
+   * - CTRL with START while BUSY
+     - SLVERR
+     - Ignored
+   * - CTRL with START while the engine is in reset
+     - SLVERR
+     - Ignored
+   * - CTRL with START, engine idle
+     - OKAY
+     - Job starts with the current OPLEN and EXPLEN
+   * - Read-only register
+     - OKAY
+     - Ignored
+   * - Unmapped address (0x30 and above)
+     - SLVERR
+     - Ignored
+
+A read of an unmapped address returns SLVERR with data 0.
+
+The write response to a START is held until the engine has accepted the START or refused it. The engine refuses it when its reset state reaches the register file first, so a START that meets the start of a core reset gets SLVERR and no job. A START that the engine accepts one cycle before a core reset takes effect gets OKAY, and the job is then aborted and reported as such.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Read and write of one register in the same cfg cycle
+     - The read returns the value before the write
+   * - Write of 1 to an IRQ_STATUS bit in the cycle of a new event of that bit
+     - The event wins and the bit stays set
+   * - Write address and write data in different cycles, in either order
+     - The write completes once both have arrived
+   * - Write address and write data together
+     - Accepted together
+   * - A second write while a response is pending
+     - Not accepted until the response has been taken
+   * - A second read while read data is pending
+     - Not accepted until the read data has been taken
+   * - Read and write in the same cycle to different registers
+     - Both proceed, order free
+   * - INJECT written while an armed injection is pending
+     - The new value replaces the old one
+   * - Write of OPLEN or EXPLEN while BUSY
+     - The register changes, the running job keeps the lengths latched at its START
+
+Operand stream
+--------------
+
+After an accepted START, ``op_ready`` goes high and the engine takes ``3s/2 + ceil(E/32)`` beats, where ``s = 64 * OPLEN`` is the operand length in 16-bit limbs and ``E`` is EXPLEN. The beats carry, in this order, the modulus N, R² mod N with ``R = 2^(16s)``, the base x and the exponent. Each operand takes ``s/2`` beats, least significant limb first, with the lower limb of each pair in bits 15:0. The exponent takes ``ceil(E/32)`` beats, least significant word first, and bits at or above E in its last beat are ignored. ``op_ready`` is low at all other times.
+
+The result is ``x^e mod N`` when N is odd, R² mod N is exact and x is below N. For any other input it is what the reference model computes from the same beats.
+
+Result stream
+-------------
+
+Every accepted job returns exactly ``s/2`` result beats on ``res_data``, least significant first, with the same packing. ``res_valid`` stays high until ``res_ready`` takes the beat. The job raises DONE when its last beat is accepted.
+
+A job whose modulus is even runs for exactly as long as any other job of the same lengths. It returns ``s/2`` zero beats and raises ERROR.
+
+A job that meets a second mismatch raises FAULT and returns zero beats. If the fault arises while the result is being streamed, every beat that has not yet been offered is zero, the total stays ``s/2`` beats, and FAULT is set in STATUS before the last beat is offered. You must therefore use no beat until STATUS shows DONE without FAULT or ERROR.
+
+While ``res_ready`` is low the engine holds the beat. A re-read of a result word after a failed read check delays that beat and does not change the order or count of beats.
+
+Cycle count
+-----------
+
+CYCLES counts core cycles from the cycle in which the last operand beat is accepted to the first cycle after it in which ``res_valid`` is high. With ``NE`` elements, ``P = ceil(s / NE)`` passes a multiply and a pass interval ``I = s + 6``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Cycles
+   * - One multiply, M
+     - ``P * I + s/2 + 12 * NE + 40``
+   * - One job, CYCLES
+     - ``(2E + 3) * M + s/2 + 64``
+   * - Each replay before the first result beat
+     - ``2 * I``
+
+A replay during the result stream does not change CYCLES. The count of a faulted job is not specified. The count never depends on the data, the exponent bits or the parity of the modulus.
+
+Fault injection
+---------------
+
+INJECT flips one bit of one chosen read or sum, so that you can test the residue checker. Write INJECT_MUL first, then INJECT with ARM set. A non-repeating injection fires once, at the first event that matches every field, and then clears ARM. With REPEAT set it fires on every match, replays included, which models a stored error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - STREAM
+     - Event
+     - STEP means
+   * - 0
+     - Product bank read of T at the head
+     - Limb step
+   * - 1
+     - Read of the multiplicand b
+     - Limb step
+   * - 2
+     - Read of the modulus n for the chain
+     - Limb step
+   * - 3
+     - Read of the multiplier limb a
+     - Limb index within the pass
+   * - 4
+     - Carry-propagate sum of element ELEMENT (BIT 0 to 17)
+     - Limb step
+   * - 5
+     - Tail subtraction result
+     - Limb step
+   * - 6
+     - Copy read of T
+     - Word
+   * - 7
+     - Copy read of N
+     - Word
+   * - 8
+     - Result region read before streaming
+     - Word
+   * - 9
+     - Result read for the stream
+     - Word
+   * - 10
+     - Exponent read
+     - Exponent word
+   * - 11
+     - First copy of the final borrow, at the end of the last pass
+     - Ignored
+
+For reads, BIT selects a bit of the 48-bit word as read from the macro. PASS and INJECT_MUL select the pass and the multiply for streams 0 to 7 and 11, and are ignored for the others. Multiplies are numbered in the order that they run: 0 is MontMul(R², 1), 1 is MontMul(x, R²), ``2 + 2k`` and ``3 + 2k`` are the product and the square for exponent bit ``E - 1 - k``, and ``2E + 2`` is the final MontMul(R0, 1).
+
+Resets
+------
+
+Both reset pins are asynchronous and active low. Each is synchronised, for assertion and for release, by two flip-flops in its own domain, and every register of that domain is reset synchronously from there. The clocks must run while a reset is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Effect
+   * - ``core_rst_n`` alone
+     - 8 ``core_clk`` cycles
+     - The running job is aborted. ``op_ready`` and ``res_valid`` go low and beats of the aborted job are dropped. STATUS then shows BUSY 0 and ABORTED 1, IRQ_STATUS.ABORTED is set if a job was running, and ENGINE_RESET is 1 while the engine is in reset.
+   * - ``cfg_rst_n`` alone
+     - 4 ``cfg_clk`` cycles
+     - The registers take their reset values and ``irq`` falls. A running job completes and streams its result, because the engine latched its parameters at START.
+   * - Both together
+     - 4 ``cfg_clk`` cycles
+     - Everything takes its reset value.
+
+No port accepts a transfer while the logic behind it is in reset. ``op_ready`` and ``res_valid`` are low while the engine is in reset, and every AXI ready and valid output is low while the register file is in reset. A reset takes effect two cycles of its own clock after the pin falls, and the block is ready for an access in the first cycle after that reset's synchroniser has released.
