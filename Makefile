@@ -26,5 +26,5 @@ mutants:
 early: build/flow/place.odb
 	signoff run $(CONFIG) --early build/flow/place.odb --out build/signoff/early
 
--include flow/flow.mk
--include model/model.mk
+include flow/Makefile.flow
+include model/model.mk

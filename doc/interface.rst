@@ -399,7 +399,7 @@ INJECT flips one bit of one chosen read or sum, so that you can test the residue
      - First copy of the final borrow, at the end of the last pass
      - Ignored
 
-For reads, BIT selects a bit of the 48-bit word as read from the macro. PASS and INJECT_MUL select the pass and the multiply for streams 0 to 7 and 11, and are ignored for the others. Multiplies are numbered in the order that they run: 0 is MontMul(R², 1), 1 is MontMul(x, R²), ``2 + 2k`` and ``3 + 2k`` are the product and the square for exponent bit ``E - 1 - k``, and ``2E + 2`` is the final MontMul(R0, 1).
+For reads, BIT selects a bit of the 48-bit word as read from the macro. PASS selects the pass for streams 0 to 5, and INJECT_MUL selects the multiply for streams 0 to 7 and 11. Both are ignored for the other streams. Pass 0 starts from T = 0 and reads no product bank, so an injection on stream 0 at PASS 0 never fires and ARM stays set. Multiplies are numbered in the order that they run: 0 is MontMul(R², 1), 1 is MontMul(x, R²), ``2 + 2k`` and ``3 + 2k`` are the product and the square for exponent bit ``E - 1 - k``, and ``2E + 2`` is the final MontMul(R0, 1).
 
 Resets
 ------

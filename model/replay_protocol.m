@@ -101,8 +101,10 @@ var
 
   copyBusy: boolean;
   copyLive: boolean;
+  copyBorrowPass: boolean;
   copyTag: CopyTag;
   copyWord: Region;
+  copyRunGood: boolean;
 
   readerState: ReaderState;
   readerTag: CopyTag;
@@ -215,17 +217,22 @@ procedure StopCopy();
 begin
   copyBusy := false;
   copyLive := false;
+  undefine copyBorrowPass;
   undefine copyWord;
+  undefine copyRunGood;
 end;
 
-procedure StartCopy();
+-- a copy replay begins with a borrow pass that writes nothing
+procedure StartCopy(borrowPass: boolean);
 begin
   copyTag := (copyTag + 1) % COPY_TAGS;
   assert !CopyTagInFlight(copyTag) "copy tag reused while a check of its earlier run is in flight";
   phase := RUN_COPY;
   copyBusy := true;
   copyLive := true;
+  copyBorrowPass := borrowPass;
   copyWord := 0;
+  copyRunGood := true;
 end;
 
 procedure StartPreRead();
@@ -238,6 +245,7 @@ end;
 
 procedure RaiseFault();
 begin
+  cover beats > 0 "fault after the first beat";
   fault := true;
   for t: Tag do
     if slot[t].live then
@@ -257,6 +265,9 @@ begin
   if replays = 1 then
     RaiseFault();
   else
+    cover (exists t: Tag do slot[t].live & slot[t].pass = verified & slot[t].written > 0 & slot[t].written < REGIONS end)
+      & (exists t: Tag do slot[t].live & slot[t].pass = verified + 1 end)
+      "mismatch while the older pass still writes";
     replays := 1;
     for t: Tag do
       if slot[t].live then
@@ -322,10 +333,8 @@ begin
   borrow[0] := false;
   borrow[1] := false;
 
-  copyBusy := false;
-  copyLive := false;
+  StopCopy();
   copyTag := 0;
-  undefine copyWord;
   readerState := READER_IDLE;
   readerTag := 0;
   undefine readerWord;
@@ -335,6 +344,7 @@ begin
 end;
 
 -- sequencer starts a pass
+-- At most two passes are in flight, as the pass schedule guarantees and the pipeline model checks.
 rule "start pass"
   phase = RUN_PASSES & !fault & !headBusy & nextPass < PASSES & nextPass <= verified + 1
 ==>
@@ -354,6 +364,7 @@ begin
 end;
 
 -- head reads T, b, n of one region
+-- The head reads a region only after the previous pass's tail has handled it, as the schedule guarantees.
 ruleset strike: boolean do
 rule "head read"
   headBusy & chainIn.count < CHAIN_DEPTH & checks.count < CHECK_DEPTH
@@ -393,7 +404,7 @@ begin
 end;
 end;
 
--- element chain: a corrupt limb may trip every later check
+-- element chain, a corrupt limb may trip every later check
 ruleset strike: boolean; echo: boolean do
 rule "element step"
   chainIn.count > 0 & chainOut.count < CHAIN_DEPTH & checks.count < CHECK_DEPTH
@@ -418,6 +429,7 @@ end;
 end;
 
 -- tail writes the output bank, subtracts N in the last pass
+-- The tail waits until the previous pass is verified, as the schedule guarantees, and drops discarded limbs.
 ruleset strike: boolean; echo: boolean do
 rule "tail step"
   chainOut.count > 0 & checks.count < CHECK_DEPTH - 1
@@ -456,7 +468,7 @@ begin
 end;
 end;
 
--- copy unit: one word a step, destination is the ladder or the result
+-- copy unit, one word a step into the ladder or the result
 ruleset strike: boolean do
 rule "copy step"
   copyBusy & checks.count < CHECK_DEPTH - 1
@@ -464,29 +476,44 @@ rule "copy step"
 ==>
 var
   source: BankRegion;
-  good: boolean;
 begin
-  assert verified = PASSES "copy writes before the last pass is verified";
   source := bank[OutputBank(PASSES - 1)][copyWord];
-  good := source.multiply = multiply & source.pass = PASSES - 1 & !source.bad & borrow[0] & !strike;
   if strike then
     faultsLeft := faultsLeft - 1;
     struck := struck + 1;
   end;
-  if multiply < MULTIPLIES - 1 then
-    ladder[copyWord].version := multiply + 1;
-    ladder[copyWord].bad := !good;
+  if source.multiply != multiply | source.pass != PASSES - 1 | source.bad | strike then
+    copyRunGood := false;
+  end;
+
+  -- borrow pass recomputes the final borrow and loads both registers
+  if copyBorrowPass then
+    if copyWord = REGIONS - 1 then
+      borrow[0] := copyRunGood;
+      borrow[1] := copyRunGood;
+    end;
+    if strike then
+      PushCheck(COPY_FLAG, copyTag, copyWord);
+    end;
   else
-    result[copyWord].version := multiply + 1;
-    result[copyWord].bad := !good;
+    assert verified = PASSES "copy writes before the last pass is verified";
+    if multiply < MULTIPLIES - 1 then
+      ladder[copyWord].version := multiply + 1;
+      ladder[copyWord].bad := !(copyRunGood & borrow[0]);
+    else
+      result[copyWord].version := multiply + 1;
+      result[copyWord].bad := !(copyRunGood & borrow[0]);
+    end;
+    if strike | borrow[0] != borrow[1] then
+      PushCheck(COPY_FLAG, copyTag, copyWord);
+    end;
   end;
-  if strike | borrow[0] != borrow[1] then
-    PushCheck(COPY_FLAG, copyTag, copyWord);
-  end;
+
   PushCheck(COPY_DONE, copyTag, copyWord);
   if copyWord = REGIONS - 1 then
     copyBusy := false;
     undefine copyWord;
+    undefine copyRunGood;
   else
     copyWord := copyWord + 1;
   end;
@@ -495,7 +522,7 @@ end;
 
 -- final borrow register flips
 rule "borrow flip"
-  faultsLeft > 0 & !fault & (phase = RUN_COPY | phase = PRE_READ | phase = STREAM)
+  faultsLeft > 0 & copyBusy & !copyBorrowPass
 ==>
 begin
   faultsLeft := faultsLeft - 1;
@@ -579,6 +606,8 @@ begin
         error "pass flag outside the pass phase";
       end;
       PassMismatch();
+    else
+      cover struck = 1 "flag of a discarded pass dropped";
     end;
 
   case PASS_DONE:
@@ -591,10 +620,11 @@ begin
       if slot[check.tag].done = REGIONS then
         assert slot[check.tag].pass = verified "passes verified out of order";
         assert !slot[check.tag].dirty "verified pass read or computed wrong data";
+        cover replays = 1 & slot[check.tag].pass > 0 & slot[check.tag].pass = PASSES - 1 "replayed last pass verified";
         ClearSlot(check.tag);
         verified := verified + 1;
         if verified = PASSES then
-          StartCopy();
+          StartCopy(false);
         end;
       end;
     end;
@@ -608,8 +638,9 @@ begin
         RaiseFault();
       else
         replays := 1;
+        cover borrow[0] != borrow[1] "copy replay after a split borrow pair";
         StopCopy();
-        StartCopy();
+        StartCopy(true);
       end;
     end;
 
@@ -619,7 +650,12 @@ begin
         error "copy check outside the copy phase";
       end;
       if check.region = REGIONS - 1 then
-        CopyClean();
+        if copyBorrowPass then
+          StopCopy();
+          StartCopy(false);
+        else
+          CopyClean();
+        end;
       end;
     end;
 
@@ -629,9 +665,10 @@ begin
         RaiseFault();
       else
         replays := 1;
+        cover true "pre-read replays the last copy";
         readerState := READER_IDLE;
         undefine readerWord;
-        StartCopy();
+        StartCopy(true);
       end;
     end;
 
@@ -653,6 +690,7 @@ begin
       RaiseFault();
     else
       replays := 1;
+      cover beats > 0 "stream word re-read";
       readerState := READER_STREAM;
     end;
   end;
