@@ -1,7 +1,7 @@
 // Jericho-PKE top
 
 module jericho_pke #(
-  parameter int NUM_ELEMENTS = 4
+  parameter int NUM_ELEMENTS = 3
 ) (
   input  logic        core_clk,
   input  logic        cfg_clk,
