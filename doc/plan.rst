@@ -126,9 +126,9 @@ The term ``s/2 + 12 * NUM_ELEMENTS + 40`` of a multiply covers the drain of the 
      - 3,648
      - 3,600
 
-Five elements miss the scaled limit by 48 cycles, because each element adds 11 cycles of latency to the drain of the chain. The block is therefore built with three or four elements.
+Five elements miss the scaled limit by 48 cycles, because the formula allows twelve cycles of chain drain for each element. The block is built with three elements, the count whose synthesized size comes nearest the planned 30,000 cells (``runs/synthesis.rst``).
 
-.. list-table:: Job time with four elements
+.. list-table:: Job time with three elements
    :header-rows: 1
 
    * - Length
@@ -137,16 +137,16 @@ Five elements miss the scaled limit by 48 cycles, because each element adds 11 c
      - Time at 133 MHz
    * - 1024
      - 8
-     - 23,656
-     - 178 us
+     - 31,408
+     - 236 us
    * - 2048
      - 2048
-     - 18,199,688
-     - 137 ms
+     - 24,192,426
+     - 182 ms
    * - 4096
      - 4096
-     - 139,184,072
-     - 1.05 s
+     - 186,321,712
+     - 1.40 s
 
 Residue checking
 ----------------

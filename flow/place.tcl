@@ -1,0 +1,71 @@
+# Jericho-PKE placement
+
+source $::env(PROJECT_DIR)/flow/load.tcl
+source $::env(PROJECT_DIR)/flow/scan_chains.tcl
+read_design $flow_build/pdn.odb
+set block [ord::get_db_block]
+
+# Keep the platform's excluded cells out of repair
+set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2}]
+
+# Route signals on Metal2 to Metal5
+# The placer's congestion estimate gets only the platform's light derating.
+# The router's heavier adjustments belong to the routing stage.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2-Metal5 0.05
+
+# Place globally
+# The low target density spreads the cells as far as the free rows allow,
+# since the placer raises it to what the cell area needs.
+global_placement -density 0.6 -routability_driven -timing_driven -pad_left 1 -pad_right 1
+
+# Stitch the scan chains by location
+stitch_scan_chains 8 30.0
+
+# Buffer the ports and repair slew, load and fanout
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+
+# Repair setup at the slow corner
+repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer"
+
+# Legalize
+detailed_placement
+optimize_mirroring
+
+# Repair setup again where legalization moved cells
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap,buffer"
+detailed_placement
+check_placement -verbose
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Stop on unconstrained endpoints
+sta::redirect_string_begin
+check_setup -verbose
+set gaps [sta::redirect_string_end]
+if {$gaps ne ""} {
+  puts $gaps
+  error "the constraints leave gaps"
+}
+
+write_db $flow_build/place.odb
+
+# Report timing before the clock tree, with ideal clocks
+estimate_parasitics -placement
+set summary [open $flow_build/place_timing.txt w]
+set design_area [sta::format_area [rsz::design_area] 0]
+set utilization [format %.1f [expr {100 * [rsz::utilization]}]]
+puts $summary "Placement, slow corner, ideal clocks, placement parasitics"
+puts $summary "worst setup slack [format %.3f [sta::worst_slack -max -corner slow]] ns"
+puts $summary "total negative slack [format %.3f [sta::total_negative_slack -max -corner slow]] ns"
+puts $summary "worst hold slack at fast [format %.3f [sta::worst_slack -min -corner fast]] ns"
+puts $summary "design area $design_area um2, utilization $utilization%"
+close $summary
+report_checks -path_delay max -corner slow -group_path_count 5 -format end
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts [read [open $flow_build/place_timing.txt]]
