@@ -49,6 +49,8 @@ module jericho_pke #(
   logic engine_out_of_reset;
   logic engine_in_reset;
   logic config_reset_n;
+  logic core_check_enable;
+  logic cfg_check_enable;
 
   // Register interface
   logic        start_request;
@@ -310,12 +312,19 @@ module jericho_pke #(
 
   assign engine_in_reset = ~engine_out_of_reset;
 
+  // Enable the assertions once a reset has reached the registers
+  // The pin joins the synchronised reset, because the synchroniser holds an unknown level until
+  // the pin has passed through both stages. Only the assertions read these signals.
+  assign core_check_enable = core_rst_n & core_reset_n;
+  assign cfg_check_enable = cfg_rst_n & cfg_reset_n;
+
   // Registers on cfg_clk
   pke_regs #(
     .NUM_ELEMENTS(NUM_ELEMENTS)
   ) u_regs (
     .clk(cfg_clk),
     .reset_n(cfg_reset_n),
+    .check_enable(cfg_check_enable),
     .s_axi_awaddr(s_axi_awaddr),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),
@@ -358,6 +367,7 @@ module jericho_pke #(
   ) u_sequencer (
     .clk(core_clk),
     .reset_n(core_reset_n),
+    .check_enable(core_check_enable),
     .config_reset_n(config_reset_n),
     .start_request(start_request),
     .job_oplen(job_oplen),
@@ -447,6 +457,7 @@ module jericho_pke #(
   pke_operand_in u_operand_in (
     .clk(core_clk),
     .reset_n(core_reset_n),
+    .check_enable(core_check_enable),
     .op_data(op_data),
     .op_valid(op_valid),
     .op_ready(op_ready),
@@ -549,6 +560,7 @@ module jericho_pke #(
     ) u_element (
       .clk(element_clk[index]),
       .reset_n(core_reset_n),
+      .check_enable(core_check_enable),
       .n0_prime(n0_prime),
       .modulus_even(modulus_even),
       .a_load(a_load[index]),
@@ -590,6 +602,7 @@ module jericho_pke #(
   ) u_tail (
     .clk(core_clk),
     .reset_n(core_reset_n),
+    .check_enable(core_check_enable),
     .limb_count(limb_count),
     .in_valid(chain_valid[NUM_ELEMENTS]),
     .in_first(chain_first[NUM_ELEMENTS]),
@@ -652,6 +665,7 @@ module jericho_pke #(
   ) u_result_out (
     .clk(core_clk),
     .reset_n(core_reset_n),
+    .check_enable(core_check_enable),
     .limb_count(limb_count),
     .job_start(load_start),
     .preread_start(preread_start),
@@ -688,6 +702,7 @@ module jericho_pke #(
   ) u_modulus_port (
     .clk(core_clk),
     .reset_n(core_reset_n),
+    .check_enable(core_check_enable),
     .scan_enable(scan_en),
     .request_read({tail_modulus_read, head_modulus_read, 1'b0}),
     .request_write({1'b0, 1'b0, load_modulus_write}),
@@ -716,6 +731,7 @@ module jericho_pke #(
   ) u_ladder_port (
     .clk(core_clk),
     .reset_n(core_reset_n),
+    .check_enable(core_check_enable),
     .scan_enable(scan_en),
     .request_read({1'b0, head_ladder_read}),
     .request_write({tail_ladder_write, 1'b0}),
@@ -744,6 +760,7 @@ module jericho_pke #(
   ) u_operand_port (
     .clk(core_clk),
     .reset_n(core_reset_n),
+    .check_enable(core_check_enable),
     .scan_enable(scan_en),
     .request_read({result_operand_read, 1'b0, head_operand_read, 1'b0}),
     .request_write({1'b0, tail_operand_write, 1'b0, load_operand_write}),
@@ -772,6 +789,7 @@ module jericho_pke #(
   ) u_product_a_port (
     .clk(core_clk),
     .reset_n(core_reset_n),
+    .check_enable(core_check_enable),
     .scan_enable(scan_en),
     .request_read({exponent_read, tail_product_a_read, head_product_a_read, 1'b0}),
     .request_write({1'b0, tail_product_a_write, 1'b0, load_residue_write}),
@@ -800,6 +818,7 @@ module jericho_pke #(
   ) u_product_b_port (
     .clk(core_clk),
     .reset_n(core_reset_n),
+    .check_enable(core_check_enable),
     .scan_enable(scan_en),
     .request_read({tail_product_b_read, head_product_b_read}),
     .request_write({tail_product_b_write, 1'b0}),
@@ -827,6 +846,7 @@ module jericho_pke #(
   ) u_exponent_port (
     .clk(core_clk),
     .reset_n(core_reset_n),
+    .check_enable(core_check_enable),
     .scan_enable(scan_en),
     .load_write(load_exponent_write),
     .load_address(load_exponent_address),

@@ -6,6 +6,7 @@ module pke_bank_port #(
 ) (
   input  logic                                clk,
   input  logic                                reset_n,
+  input  logic                                check_enable,
   input  logic                                scan_enable,
 
   input  logic [CHANNELS-1:0]                 request_read,
@@ -186,12 +187,12 @@ module pke_bank_port #(
   endfunction
 
   // One requester a cycle
-  assert property (@(posedge clk) disable iff (!reset_n) $countones(request_read | request_write) <= 1);
+  assert property (@(posedge clk) disable iff (!check_enable) $countones(request_read | request_write) <= 1);
 
   // Reads and writes take alternate cycles of the single port
-  assert property (@(posedge clk) disable iff (!reset_n) !(any_read && any_write));
+  assert property (@(posedge clk) disable iff (!check_enable) !(any_read && any_write));
 
   // Residue fields stay canonical in the macro
-  assert property (@(posedge clk) disable iff (!reset_n) !macro_write || ((macro_write_data[23:16] != 8'hFF) && (macro_write_data[47:40] != 8'hFF)));
+  assert property (@(posedge clk) disable iff (!check_enable) !macro_write || ((macro_write_data[23:16] != 8'hFF) && (macro_write_data[47:40] != 8'hFF)));
 
 endmodule

@@ -7,6 +7,7 @@ module pke_element #(
 ) (
   input  logic                 clk,
   input  logic                 reset_n,
+  input  logic                 check_enable,
 
   input  logic [15:0]          n0_prime,
   input  logic                 modulus_even,
@@ -456,8 +457,8 @@ module pke_element #(
   assign out_t_residue = last_pipe[LATENCY] ? 8'd0 : out_t_residue_selected;
 
   // Stream protocol
-  assert property (@(posedge clk) disable iff (!reset_n) !(valid_pipe[1] && !last_pipe[1]) || in_valid);
-  assert property (@(posedge clk) disable iff (!reset_n) !pass_start || valid_pipe[4:1] == '0);
-  assert property (@(posedge clk) disable iff (!reset_n) !inject || in_valid);
+  assert property (@(posedge clk) disable iff (!check_enable) !(valid_pipe[1] && !last_pipe[1]) || in_valid);
+  assert property (@(posedge clk) disable iff (!check_enable) !pass_start || valid_pipe[4:1] == '0);
+  assert property (@(posedge clk) disable iff (!check_enable) !inject || in_valid);
 
 endmodule

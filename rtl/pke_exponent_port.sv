@@ -5,6 +5,7 @@ module pke_exponent_port #(
 ) (
   input  logic                 clk,
   input  logic                 reset_n,
+  input  logic                 check_enable,
   input  logic                 scan_enable,
 
   input  logic                 load_write,
@@ -149,6 +150,6 @@ module pke_exponent_port #(
   endfunction
 
   // Loads and checked reads never meet
-  assert property (@(posedge clk) disable iff (!reset_n) !(load_write && read_request));
+  assert property (@(posedge clk) disable iff (!check_enable) !(load_write && read_request));
 
 endmodule

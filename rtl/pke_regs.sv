@@ -5,6 +5,7 @@ module pke_regs #(
 ) (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        check_enable,
 
   input  logic [7:0]  s_axi_awaddr,
   input  logic        s_axi_awvalid,
@@ -350,11 +351,7 @@ module pke_regs #(
   end
 
   // Check the engine handshake
-  always @(posedge clk) begin
-    if (reset_n) begin
-      assert (!start_accept || start_request);
-      assert (!(start_request && s_axi_bvalid));
-    end
-  end
+  assert property (@(posedge clk) disable iff (!check_enable) !start_accept || start_request);
+  assert property (@(posedge clk) disable iff (!check_enable) !(start_request && s_axi_bvalid));
 
 endmodule

@@ -5,6 +5,7 @@ module pke_result_out #(
 ) (
   input  logic                 clk,
   input  logic                 reset_n,
+  input  logic                 check_enable,
 
   input  logic [8:0]           limb_count,
 
@@ -260,6 +261,6 @@ module pke_result_out #(
   assign last_beat_accepted = accept & (beats_accepted == beat_total - 8'd1);
 
   // Offered data stays put until taken
-  assert property (@(posedge clk) disable iff (!reset_n) !($past(res_valid) && !$past(res_ready)) || (res_valid && (res_data == $past(res_data))));
+  assert property (@(posedge clk) disable iff (!check_enable) !($past(res_valid) && !$past(res_ready)) || (res_valid && (res_data == $past(res_data))));
 
 endmodule

@@ -7,6 +7,7 @@ module pke_sequencer #(
 ) (
   input  logic                                  clk,
   input  logic                                  reset_n,
+  input  logic                                  check_enable,
   input  logic                                  config_reset_n,
 
   input  logic                                  start_request,
@@ -744,9 +745,9 @@ module pke_sequencer #(
   assign inject_fired_event = fired_count[1];
 
   // A timeline ends with every unit verified
-  assert property (@(posedge clk) disable iff (!reset_n) !boundary_now || ((verified == next_unit) && (next_unit == last_unit + 8'd1)));
+  assert property (@(posedge clk) disable iff (!check_enable) !boundary_now || ((verified == next_unit) && (next_unit == last_unit + 8'd1)));
 
   // The first beat is ready when it is released
-  assert property (@(posedge clk) disable iff (!reset_n) !((state == STATE_STREAM) && !fault_flag && (timer == signed'(release_time))) || (verified == last_unit));
+  assert property (@(posedge clk) disable iff (!check_enable) !((state == STATE_STREAM) && !fault_flag && (timer == signed'(release_time))) || (verified == last_unit));
 
 endmodule

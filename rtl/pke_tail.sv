@@ -7,6 +7,7 @@ module pke_tail #(
 ) (
   input  logic                         clk,
   input  logic                         reset_n,
+  input  logic                         check_enable,
 
   input  logic [8:0]                   limb_count,
 
@@ -512,15 +513,15 @@ module pke_tail #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!reset_n) !(fault_seen || inhibit_window != 3'd0) || !(product_a_write || product_b_write));
+  assert property (@(posedge clk) disable iff (!check_enable) !(fault_seen || inhibit_window != 3'd0) || !(product_a_write || product_b_write));
 
   // A live pass is never held back by the write order
-  assert property (@(posedge clk) disable iff (!reset_n) !(write_valid[WRITE_STAGES-1] && live_tags[write_tag[WRITE_STAGES-1]]) || writable_tags[write_tag[WRITE_STAGES-1]]);
+  assert property (@(posedge clk) disable iff (!check_enable) !(write_valid[WRITE_STAGES-1] && live_tags[write_tag[WRITE_STAGES-1]]) || writable_tags[write_tag[WRITE_STAGES-1]]);
 
   // Ladder and result writes wait for the verified last pass
-  assert property (@(posedge clk) disable iff (!reset_n) !(destination_valid[2] && live_tags[copy_tag]) || writable_tags[copy_tag]);
+  assert property (@(posedge clk) disable iff (!check_enable) !(destination_valid[2] && live_tags[copy_tag]) || writable_tags[copy_tag]);
 
   // Copy reads and pass writes never share a product bank cycle
-  assert property (@(posedge clk) disable iff (!reset_n) !(product_a_read && product_a_write) && !(product_b_read && product_b_write));
+  assert property (@(posedge clk) disable iff (!check_enable) !(product_a_read && product_a_write) && !(product_b_read && product_b_write));
 
 endmodule
