@@ -4,7 +4,7 @@ CONFIG := signoff/jericho_pke.toml
 PYTHON ?= python3
 THREADS ?= 4
 
-.PHONY: all test bench mutants early check model cases ci
+.PHONY: all test bench mutants early model cases picture
 
 all: place
 
@@ -28,3 +28,8 @@ early: build/flow/place.odb
 
 include flow/Makefile.flow
 include model/model.mk
+
+# Layout picture of the placed design, written to doc/layout_place.png
+picture: build/flow/place.odb
+	PICTURE_DATABASE=build/flow/place.odb PICTURE_DEF=build/flow/place.def openroad -no_init -no_splash -exit scripts/write_def.tcl
+	PICTURE_DEF=build/flow/place.def PICTURE_PNG=doc/layout_place.png $${PYTHON_EXE:-python3} scripts/layout_picture.py

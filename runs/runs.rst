@@ -1,0 +1,48 @@
+Runs
+====
+
+Every run that decided something is listed here, newest last. Timing is at the slow corner for setup and the fast corner for hold, with ideal clocks and placement parasitics before the clock tree. Area is the design area that OpenROAD reports (cells and macros). Overflow is the global router's, and DRC counts the detailed router's markers, so both stay empty until routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um²)
+     - Record
+   * - Synthesis, four elements
+     - 87d63c8, NUM_ELEMENTS 4
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 1,398,479
+     - ``element-count.rst``
+   * - Mutants baseline
+     - ef8b42a
+     - bench on Yosys-read RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``exponent-residue.rst``
+   * - Placement, three elements
+     - 96c17af
+     - placement
+     - -0.003
+     - -0.003
+     - -0.289
+     -
+     -
+     - 1,075,194
+     - ``placement.rst``
