@@ -64,4 +64,4 @@ Open: clock trees, hold repair, routing, GDS and the full `signoff run` in both 
 Known weak points:
 - The bank ports' read check is the worst path after placement, with 3 ps of negative slack before the clock tree.
 - Each scan flop carries its own tie cell for the unused asynchronous reset pin, which adds 5,984 instances.
-- The testbench cannot vary NUM_ELEMENTS, so three and five elements rest on the element's own runs, not on `signoff`.
+- The testbench cannot vary NUM_ELEMENTS, so four and five elements were run only in scratch benches outside the repository, not under `signoff`.
