@@ -174,6 +174,8 @@ The copy is a replay unit of its own. It starts only after every check of the la
 
 A mismatch on an exponent read re-reads the word, which counts as a replay.
 
+Pass 0 starts from ``T = 0`` and reads no product bank. During the overlap the head of pass ``p + 1`` reads the bank that the tail of pass p is still writing, so the head reads on even slot offsets and the tail writes on odd ones, and a bank port never sees a read and a write in one cycle. Pass p is verified at least two cycles before the first write of pass ``p + 1``. These rules come from the protocol models described in ``doc/model.rst``.
+
 Every replay before the first result beat restarts its unit exactly ``2 * I`` cycles after the unit's original start, so each replay adds exactly ``2 * I`` cycles to the job. The wait covers the longest detection delay of every unit for every operand length.
 
 A job counts replays, not flags. A mismatch that arrives when the job has already replayed once raises FAULT, stops the computation and zeroes the output.
@@ -317,6 +319,11 @@ A 256x48 macro is 596.48 x 118.78 um with all its pins on one long edge, and it 
      - Head and sequencer at the west, elements from west to east, tail and result port at the east below ``u_mem_operand``
 
 Macro halos are at least 20 um and channels at least 40 um. Signals route on Metal1 to Metal5, and over the macros only Metal5 is free. The power grid has Metal1 rails, Metal5 straps (sparse over logic, dense over the macros to strap their Metal4 supply pins) and TopMetal1 straps, with the block's supply pins on TopMetal1. Nothing is drawn on TopMetal2, which belongs to the top level. VDDARRAY is joined to VDD.
+
+Area budget
+-----------
+
+The five 256x48 macros cover 354,249 um² and the 256x16 macro 28,127 um², 382,377 um² together. With three elements, synthesis gives 32,771 logic cells. The outline is sized so that these cells and the macros fill 53% of the core, which gives a core of 1,669.44 x 1,043.28 um (``runs/placement.rst``). Buffers, tie cells and the clock tree added later raise the utilization of that fixed outline.
 
 Timing budget
 -------------

@@ -22,6 +22,7 @@ The block is not signed off. Only the testbench, the mutation check and the earl
 | Static IR drop within 3% per rail | not analysed yet | |
 | Testbench on RTL | 6 of 6 runs pass | `signoff --only bench`, 96c17af |
 | Mutants, 26 of 30 and 14 of 20 in control logic | 28 of 30 and 14 of 20 | `signoff --only mutants`, 96c17af |
+| Coverage, 90% of lines and branches | 99.8% of lines, 99.6% of branches | `signoff --only coverage`, 96c17af |
 
 ## Using the repository
 
@@ -59,7 +60,7 @@ Required tools: `signoff` (the sign-off command of this machine), OpenROAD with 
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design review table, the reference model and its vectors, the Murphi models of the replay protocol, the full RTL at three elements, the testbench with its mutation check, the constraints for both modes, and the flow through placement with scan chains on the designed floorplan.
 
-Open: clock trees, hold repair, routing, GDS and the full `signoff run` in both modes; IR drop of the grid; coverage; the scan shift simulation and the four-state simulation; RTL freeze. Until the full sign-off run has been made, `signoff/pending` lists nothing, because no check under it has failed yet.
+Open: clock trees, hold repair, routing, GDS and the full `signoff run` in both modes; IR drop of the grid; coverage in CI from RTL freeze; the scan shift simulation and the four-state simulation; RTL freeze. Until the full sign-off run has been made, `signoff/pending` lists nothing, because no check under it has failed yet.
 
 Known weak points:
 - The bank ports' read check is the worst path after placement, with 3 ps of negative slack before the clock tree.
