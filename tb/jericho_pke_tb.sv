@@ -1461,6 +1461,10 @@ module jericho_pke_tb;
                  injection_field[i][8], injection_field[i][9]);
     run_job("corner1024", "corner1024 after faults");
 
+    // Borrow injection during a copy replay
+    borrow_in_copy_replay(1);
+    borrow_in_copy_replay(2);
+
     // Clear DONE and FAULT one at a time with irq enabled for FAULT
     write_expect(ADDR_IRQ_ENABLE, 32'h1 << IRQ_FAULT, OKAY, "IRQ_ENABLE");
     inject_job("small1024_e1", STREAM_B, 5, 3, 0, 11, 3, 1'b1, OUTCOME_FAULT);
@@ -1471,6 +1475,58 @@ module jericho_pke_tb;
     read_expect(ADDR_IRQ_STATUS, 32'h0, 32'hF, "IRQ_STATUS clear FAULT");
     check_irq("FAULT cleared");
     write_expect(ADDR_IRQ_ENABLE, 32'h0, OKAY, "IRQ_ENABLE");
+  endtask
+
+  // Borrow injection armed after a copy mismatch, before the copy replay reloads the borrow registers
+  // The replay's borrow pass is a borrow register load of that multiply. If the injection takes it, the write run meets a
+  // split pair as the job's second mismatch and ARM clears. If it does not, the job ends with one replay and ARM stays
+  // set. Either way ARM must agree with the outcome.
+  task automatic borrow_in_copy_replay(input int multiply);
+    logic [31:0] inject;
+    logic [31:0] value;
+    logic [31:0] status;
+    string label;
+    int polls;
+    label = $sformatf("small1024_e1 borrow armed during the copy replay of multiply %0d", multiply);
+    job_defaults();
+    inject = 32'h0;
+    inject[0] = 1'b1;
+    inject[5:2] = 4'(STREAM_COPY_T);
+    inject[11:6] = 6'd5;
+    job_inject = inject;
+    job_inject_multiply = multiply;
+    configure_job("small1024_e1");
+    job_inject = 32'h0;
+    open_job();
+    set_deadline(3 * specified_cycles(case_oplen, case_explen, 1) + 20000, label);
+    post_feed();
+    post_collect();
+    start_job(label);
+
+    // Wait for the copy read flip, then arm the borrow register of the same multiply
+    value = inject;
+    polls = 0;
+    while (value[0] && polls < 3000 && !job_stop) begin
+      read_register(ADDR_INJECT, value, label);
+      polls = polls + 1;
+    end
+    if (value[0])
+      report($sformatf("%s: copy read injection still armed after %0d polls", label, polls));
+    inject[5:2] = 4'(STREAM_BORROW);
+    write_expect(ADDR_INJECT, inject, OKAY, label);
+
+    // Take the outcome from STATUS and check ARM and the job against it
+    wait_streams();
+    read_status(status, label);
+    job_outcome = status[STATUS_FAULT] ? OUTCOME_FAULT : OUTCOME_REPLAY;
+    read_register(ADDR_INJECT, value, label);
+    if (value[0] !== !status[STATUS_FAULT])
+      report($sformatf("%s: INJECT reads %h after a job that %s", label, value,
+                       pick(status[STATUS_FAULT], "faulted on the flipped borrow", "ended with one replay")));
+    write_expect(ADDR_INJECT, 32'h0, OKAY, label);
+    check_job(label);
+    deadline_edge = 0;
+    job_defaults();
   endtask
 
   // Host interface
