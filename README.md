@@ -21,7 +21,7 @@ The block is not signed off. Only the testbench, the mutation check and the earl
 | Signals on Metal1 to Metal5, nothing on TopMetal2 | flow settings checked by `make check_floorplan`; not routed yet | 96c17af |
 | Static IR drop within 3% per rail | not analysed yet | |
 | Testbench on RTL | 6 of 6 runs pass | `signoff --only bench`, 96c17af |
-| Mutants, 26 of 30 and 14 of 20 in control logic | 28 of 30 and 14 of 20 | `signoff --only mutants`, 96c17af |
+| Mutants, 26 of 30 and 14 of 20 in control logic | 28 of 30 and 15 of 20; seven survivors change no port (`runs/mutants.rst`) | `signoff --only mutants`, a36a3b9 |
 | Coverage, 90% of lines and branches | 99.8% of lines, 99.6% of branches | `signoff --only coverage`, 96c17af |
 
 ## Using the repository
