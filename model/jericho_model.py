@@ -135,6 +135,13 @@ def exponentiate(modulus, r2, base, exponent, oplen, explen):
     return montmul(r0, 1, modulus, limbs), False
 
 
+def streamed_beats(result_beats, fault_beat=None):
+    # Zero every beat from a stream fault on, keeping the count
+    if fault_beat is None:
+        return list(result_beats)
+    return [beat if index < fault_beat else 0 for index, beat in enumerate(result_beats)]
+
+
 def multiply_cycles(oplen, elements):
     limbs = limb_count(oplen)
     passes = -(-limbs // elements)

@@ -214,3 +214,12 @@ def test_committed_cases_match_generator(tmp_path):
     assert generated == committed
     for name in generated:
         assert (tmp_path / name).read_text() == (CASE_FOLDER / name).read_text(), name
+
+
+def test_stream_fault_keeps_beat_count():
+    beats = list(range(1, 33))
+    streamed = model.streamed_beats(beats, fault_beat=20)
+    assert len(streamed) == 32
+    assert streamed[:20] == beats[:20]
+    assert streamed[20:] == [0] * 12
+    assert model.streamed_beats(beats) == beats
