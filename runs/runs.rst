@@ -46,3 +46,23 @@ Every run that decided something is listed here, newest last. Timing is at the s
      -
      - 1,075,194
      - ``placement.rst``
+   * - Clock tree, three elements
+     - 96c17af, stages of this commit
+     - clock tree
+     - +0.069
+     - 0
+     - +0.042
+     -
+     -
+     - 1,114,540
+     - ``clock-tree.rst``
+   * - Global route, three elements
+     - 96c17af, stages of this commit
+     - global route
+     - -0.585
+     - -2.67
+     - -0.782
+     - 0
+     -
+     - 1,122,376
+     - ``clock-tree.rst``
