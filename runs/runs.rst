@@ -64,5 +64,5 @@ Every run that decided something is listed here, newest last. Timing is at the s
      - -0.782
      - 0
      -
-     - 1,122,376
+     - 1,121,621
      - ``clock-tree.rst``
