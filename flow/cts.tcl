@@ -9,8 +9,11 @@ set block [ord::get_db_block]
 # Keep the platform's excluded cells out of the tree and repair
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2}]
 
-# Route clocks on Metal2 to Metal5
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+# Route clocks on Metal4 and Metal5
+# The global router keeps clock nets there, so the tree is built and
+# repaired with those layers' resistance and capacitance.
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set_wire_rc -clock -layers {Metal4 Metal5}
 
 # Build both trees
 # The library's fanout limit of 8 binds clock nets too, so leaves are

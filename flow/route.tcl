@@ -29,9 +29,13 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   }
 }
 
-# Route signals and clocks on Metal2 to Metal5
+# Route signals on Metal2 to Metal5 and clocks on Metal4 and Metal5
 # Metal1 holds the rails and the cells' pins, so it is left to pin access.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+# Clock nets that straddle an SRAM must go round it, since no allowed
+# vertical layer crosses one. On Metal2 and Metal3, which signals fill and
+# which have four and two times Metal4's resistance, such detours came out
+# up to 2 mm long and made their leaves 1.1 ns late.
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
 # Reserve routing space by layer
 # Metal2 and Metal3 are kept sparse, which leaves the detailed router room

@@ -66,3 +66,13 @@ Every run that decided something is listed here, newest last. Timing is at the s
      -
      - 1,121,621
      - ``clock-tree.rst``
+   * - Global route, clocks on Metal4 and Metal5
+     - 96c17af, stages of the commit after 9f54730
+     - global route
+     - -0.114
+     - -0.755
+     - +0.047
+     - 0
+     -
+     - 64.1% utilization
+     - ``clock-tree.rst``

@@ -12,7 +12,7 @@ The block is not signed off. Only the testbench, the mutation check and the earl
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| 133 MHz, 7.518 ns at the slow corner with OCV | -0.003 ns worst setup slack after placement, ideal clocks (stage target -0.38 ns); +0.069 ns after the clock tree; -0.585 ns after global route | `runs/placement.rst`, `runs/clock-tree.rst`, 96c17af |
+| 133 MHz, 7.518 ns at the slow corner with OCV | -0.003 ns worst setup slack after placement, ideal clocks (stage target -0.38 ns); +0.067 ns after the clock tree; -0.114 ns after global route with hold at +0.047 ns | `runs/placement.rst`, `runs/clock-tree.rst`, 96c17af |
 | 2048-bit multiply at most 4,500 cycles with four elements, scaling as 1/elements | 5,902 cycles with three elements, 4,427 scaled | bench `mul2048`, 96c17af |
 | Identical cycle counts for the two 1024-bit workload jobs | 31,408 and 31,408 | bench `workload`, 96c17af |
 | About 30,000 placed cells, at most 60,000 | 43,084 placed instances, 37,094 without tie cells; 32,771 logic cells after synthesis | `runs/element-count.rst`, 96c17af |
@@ -62,7 +62,7 @@ Required tools: `signoff` (the sign-off command of this machine), OpenROAD with 
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design review table, the reference model and its vectors, the Murphi models of the replay protocol, the full RTL at three elements, the testbench with its mutation check, the constraints for both modes, and the flow through placement with scan chains on the designed floorplan. A first clock tree and global route exist.
 
-Open: closing timing after global route (clock nets route longer than the tree builder estimates, `runs/clock-tree.rst`), detailed routing, GDS and the full `signoff run` in both modes; IR drop of the grid; coverage in CI from RTL freeze; the scan shift simulation and the four-state simulation; RTL freeze. Until the full sign-off run has been made, `signoff/pending` lists nothing, because no check under it has failed yet.
+Open: the last 0.114 ns of setup after global route (the copy and bank-port read checks, `runs/clock-tree.rst`), detailed routing, GDS and the full `signoff run` in both modes; IR drop of the grid; coverage in CI from RTL freeze; the scan shift simulation and the four-state simulation; RTL freeze. Until the full sign-off run has been made, `signoff/pending` lists nothing, because no check under it has failed yet.
 
 Known weak points:
 - The bank ports' read check is the worst path after placement, with 3 ps of negative slack before the clock tree.
