@@ -4,7 +4,7 @@ CONFIG := signoff/jericho_pke.toml
 PYTHON ?= python3
 THREADS ?= 4
 
-.PHONY: all test bench mutants early model cases picture
+.PHONY: all test bench mutants early model cases picture signoff own_checks
 
 all: place
 
@@ -23,13 +23,39 @@ mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/mutants
 
 # constraints and taps on the placed design
-early: build/flow/place.odb
+early: $(FLOW_BUILD)/place.odb
 	signoff run $(CONFIG) --early build/flow/place.odb --out build/signoff/early
 
 include flow/Makefile.flow
 include model/model.mk
+include scripts/gatesim.mk
+include scripts/reports.mk
+
+# Full sign-off from the sources to the GDS
+# The project's own checks run first and all of them run, whatever one of
+# them finds. signoff then runs every check in both modes.
+OWN_CHECKS = scan_shift four_state report_carry_loop report_clock_trees report_utilization check_top_metal \
+  scan_shift_negative four_state_negative reports_negative
+
+own_checks: $(FLOW_BUILD)/final.gds
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "own check $$check"; \
+	  if $(MAKE) --no-print-directory $$check > build/flow/logs/$$check.log 2>&1; then \
+	    tail -n 5 build/flow/logs/$$check.log; echo "own check $$check passed"; \
+	  else \
+	    tail -n 30 build/flow/logs/$$check.log; echo "own check $$check FAILED"; failed="$$failed $$check"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
+signoff: $(FLOW_BUILD)/final.gds
+	@status=0; \
+	$(MAKE) --no-print-directory own_checks || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/jericho_pke || status=1; \
+	exit $$status
 
 # Layout picture of the placed design, written to doc/layout_place.png
-picture: build/flow/place.odb
+picture: $(FLOW_BUILD)/place.odb
 	PICTURE_DATABASE=build/flow/place.odb PICTURE_DEF=build/flow/place.def openroad -no_init -no_splash -exit scripts/write_def.tcl
 	PICTURE_DEF=build/flow/place.def PICTURE_PNG=doc/layout_place.png $${PYTHON_EXE:-python3} scripts/layout_picture.py

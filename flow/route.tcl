@@ -69,6 +69,13 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $flow_build/grt_congestion_repair.rpt -verbose
 
+# Repair antennas on the global routes
+# Diodes go beside the gates whose wires break the technology's ratios;
+# the detailed router later checks and repairs what remains.
+repair_antennas -iterations 5 -ratio_margin 10
+check_placement -verbose
+check_antennas -report_file $flow_build/grt_antennas.rpt
+
 write_db $flow_build/grt.odb
 
 # Report timing after repair
