@@ -179,6 +179,24 @@ module pke_head #(
     end
   end
 
+  // Reset the load schedule to that of a pass from limb 0
+  // Every pass loads it before use, but a register with no reset that is
+  // only ever loaded with one value is folded to that constant in synthesis,
+  // which leaves no register to compare with the RTL.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      for (int element = 0; element < NUM_ELEMENTS; element++) begin
+        prefetch_load_count[element] <= 4'd5 + 4'(2 * (element >> 1)) + 4'(element % 2);
+        prefetch_half[element] <= element[0];
+      end
+    end else if (pass_issue) begin
+      for (int element = 0; element < NUM_ELEMENTS; element++) begin
+        prefetch_load_count[element] <= 4'd5 + 4'(2 * (((issue_first_limb + 10'(element)) >> 1) - (issue_first_limb >> 1))) + 4'((element > 0) && (issue_first_limb[0] ^ element[0]));
+        prefetch_half[element] <= issue_first_limb[0] ^ element[0];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (pass_issue) begin
       prefetch_word <= issue_first_limb[7:1];
@@ -193,8 +211,6 @@ module pke_head #(
       prefetch_b_high <= pass_b_high;
       prefetch_pass_inject <= pass_inject;
       for (int element = 0; element < NUM_ELEMENTS; element++) begin
-        prefetch_load_count[element] <= 4'd5 + 4'(2 * (((issue_first_limb + 10'(element)) >> 1) - (issue_first_limb >> 1))) + 4'((element > 0) && (issue_first_limb[0] ^ element[0]));
-        prefetch_half[element] <= issue_first_limb[0] ^ element[0];
         prefetch_bypass[element] <= (issue_first_limb + 10'(element)) >= 10'(limb_count);
       end
     end

@@ -441,6 +441,7 @@ module pke_sequencer #(
       oldest_tag <= '0;
       next_unit <= '0;
       verified <= '0;
+      oldest_verify <= NEVER;
       copy_replay <= 1'b0;
       copy_pending_start <= 1'b0;
     end else if (state == STATE_LOAD && load_last_beat) begin
