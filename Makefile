@@ -4,7 +4,7 @@ CONFIG := signoff/jericho_pke.toml
 PYTHON ?= python3
 THREADS ?= 4
 
-.PHONY: all test bench mutants early model cases picture signoff own_checks
+.PHONY: all test bench mutants early model cases picture picture_route signoff own_checks
 
 all: place
 
@@ -59,3 +59,7 @@ signoff: $(FLOW_BUILD)/final.gds
 picture: $(FLOW_BUILD)/place.odb
 	PICTURE_DATABASE=build/flow/place.odb PICTURE_DEF=build/flow/place.def openroad -no_init -no_splash -exit scripts/write_def.tcl
 	PICTURE_DEF=build/flow/place.def PICTURE_PNG=doc/layout_place.png $${PYTHON_EXE:-python3} scripts/layout_picture.py
+
+# Layout picture of the routed design, written to doc/layout_route.png
+picture_route: $(FLOW_BUILD)/final.odb
+	PICTURE_DEF=$(FLOW_BUILD)/final.def PICTURE_PNG=doc/layout_route.png $${PYTHON_EXE:-python3} scripts/layout_picture.py

@@ -24,6 +24,105 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16
 set_propagated_clock [all_clocks]
 
+# Keep tree nets from straddling a macro
+# No routing layer crosses an SRAM in the direction that such a net needs,
+# so a buffer on one side of u_mem_operand that drives a load on the other
+# side detours 400 um or more round the macro. Each such load moves to the
+# nearest buffer of the same tree level on its own side that has a free
+# output, so that its arrival stays near its siblings'.
+proc crosses_macro {macro_box x1 y1 x2 y2} {
+  lassign $macro_box left bottom right top
+  set across_y [expr {($y1 > $top && $y2 < $bottom) || ($y2 > $top && $y1 < $bottom)}]
+  set within_x [expr {min($x1, $x2) > $left && max($x1, $x2) < $right}]
+  set across_x [expr {($x1 > $right && $x2 < $left) || ($x2 > $right && $x1 < $left)}]
+  set within_y [expr {min($y1, $y2) > $bottom && max($y1, $y2) < $top}]
+  return [expr {($across_y && $within_x) || ($across_x && $within_y)}]
+}
+proc pin_location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# Place each tree buffer by its root net and its depth below it
+proc tree_position {inst} {
+  set depth 0
+  set net [[$inst findITerm A] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+      return [list [$net getName] $depth]
+    }
+    incr depth
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+set tree_buffers [dict create]
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]] && [[$inst findITerm X] getNet] ne "NULL"} {
+    dict lappend tree_buffers [tree_position $inst] $inst
+  }
+}
+set moved_loads 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set position [tree_position [$driver getInst]]
+  lassign [pin_location $driver] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [pin_location $iterm] load_x load_y
+    set crossing 0
+    foreach macro_box $macro_boxes {
+      if {[crosses_macro $macro_box $driver_x $driver_y $load_x $load_y]} {
+        set crossing 1
+      }
+    }
+    if {!$crossing} {
+      continue
+    }
+    set best ""
+    set best_distance 1e12
+    foreach candidate [dict get $tree_buffers $position] {
+      set output [[$candidate findITerm X] getNet]
+      if {$output eq $net || [llength [$output getITerms]] > 8} {
+        continue
+      }
+      lassign [pin_location [$candidate findITerm X]] x y
+      set blocked 0
+      foreach macro_box $macro_boxes {
+        if {[crosses_macro $macro_box $x $y $load_x $load_y]} {
+          set blocked 1
+        }
+      }
+      set distance [expr {abs($x - $load_x) + abs($y - $load_y)}]
+      if {!$blocked && $distance < $best_distance} {
+        set best $output
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      puts "No buffer beside [[$iterm getInst] getName] for [$net getName]"
+      continue
+    }
+    puts "Moving [[$iterm getInst] getName] from [$net getName] to [$best getName]"
+    $iterm disconnect
+    $iterm connect $best
+    incr moved_loads
+  }
+}
+puts "Moved $moved_loads clock loads off nets that straddle a macro"
+
 # Clock the SRAMs early
 # Their address and data inputs need up to 1.38 ns of hold at the slow
 # corner, but the tree builder delays each SRAM's clock gate to the

@@ -12,10 +12,23 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2}]
 
-# Note each cell's master and place
+# Note each cell's master and place, and each net's pins
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
 }
 
 # Read extracted parasitics
@@ -73,12 +86,12 @@ puts "Buffered $trunk_registers registers on clock trunk nets"
 repair_design -slew_margin 15 -cap_margin 15
 
 # Repair setup, then hold
-repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer" -verbose
+repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap,buffer" -verbose
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -verbose
 detailed_placement
 check_placement -verbose
 
-# Unroute every net on a new, resized or moved cell
+# Count the new, resized and moved cells and the nets whose pins changed
 set changed_cells 0
 set unrouted [dict create]
 foreach inst [$block getInsts] {
@@ -90,20 +103,33 @@ foreach inst [$block getInsts] {
   incr changed_cells
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set unrouted [$net getName] 1
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    dict set unrouted [$net getName] 1
   }
 }
-puts "Changed $changed_cells cells and unrouted [dict size $unrouted] nets"
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set unrouted $name 1
+  }
+}
+puts "Changed $changed_cells cells and [dict size $unrouted] nets"
 global_route -end_incremental -congestion_report_file $flow_build/eco_congestion.rpt
 
-# Route the changed nets
+# Take out every signal wire and route again from the guides
+# The router cannot read back its own off-grid access wires at the SRAM
+# pins (DRT-1010, non-orthogonal wire), so no old wire is kept.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# Route all nets
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
@@ -128,7 +154,7 @@ write_db $flow_build/eco.odb
 
 # Report timing after repair
 extract_routed $flow_build/eco_after.spef
-puts $summary "trunk registers buffered $trunk_registers, cells changed $changed_cells, nets rerouted [dict size $unrouted]"
+puts $summary "trunk registers buffered $trunk_registers, cells changed $changed_cells, nets changed [dict size $unrouted]"
 puts $summary "router violations [detailed_route_num_drvs], antenna repair rounds $round"
 report_clock_arrivals $summary
 puts $summary "worst setup slack at slow [format %.3f [sta::worst_slack -max -corner slow]] ns"

@@ -1,0 +1,75 @@
+Detailed routing and the first full sign-off
+============================================
+
+The flow of d8e39ec, without its repair stage, ran from synthesis to the GDS: ``make gds`` with the clock tree and global route at the figures of ``clock-tree.rst`` (the databases were byte for byte those of the earlier runs). The routing stages ran on eight threads. ``signoff run signoff/jericho_pke.toml -j 8`` then judged the layout in both modes.
+
+Global route and antennas
+-------------------------
+
+.. code-block:: text
+
+   Metal2   56.36%   0 / 0 / 0
+   Metal3   55.46%   0 / 0 / 0
+   Metal4   15.36%   0 / 0 / 0
+   Metal5   20.66%   0 / 0 / 0
+   [INFO GRT-0012] Found 51 antenna violations.
+   [INFO GRT-0015] Inserted 32 diodes.
+   [INFO GRT-0012] Found 0 antenna violations.
+
+Global routing took 422 s. Antenna repair on the global routes placed 32 diodes in two rounds.
+
+Detailed routing
+----------------
+
+The rows were filled before routing (148,029 fill cells, no decap), and the router followed the global guides, signals on Metal2 to Metal5 and clocks on Metal4 and Metal5, with Metal1 for pin access only.
+
+.. code-block:: text
+
+   0th iteration   5226 violations
+   1st iteration   1768
+   3rd iteration      2
+   4th iteration      0
+   [INFO ANT-0002] Found 5 net violations.
+   [INFO GRT-0015] Inserted 6 diodes.
+   [INFO ANT-0002] Found 0 net violations.
+   Total wire length = 2264397 um, vias 294552, TopMetal1 and TopMetal2 0 um
+
+The first attempt stopped after routing, when the diodes for the five remaining antenna violations found every row site taken by fill (DPL-0036). The stage now takes the fill out, places the diodes, fills again and routes the changed nets, which took one round. The whole stage took 2,000 s, of which pin access took five minutes and each router iteration about five.
+
+First sign-off
+--------------
+
+The final stage streamed the GDS in 12 s. The sign-off run and the project's own checks gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - routing, antenna, grid, placement, macros, parasitics, corners
+     - pass, 0 router markers
+   * - lvs
+     - pass, both SRAMs as black boxes
+   * - ir
+     - pass, fed over the 33 TopMetal1 pin straps of each net
+   * - power, gatesim, equiv, structure, crossings, bench, coverage, mutants
+     - pass
+   * - slack
+     - setup -0.122 ns at slow, ``u_operand_port.capture_word[1]`` to ``u_operand_port.check_mismatch``, 2 endpoints; hold passes in both modes
+   * - electrical
+     - 107 pins over the 1 ns slew limit at slow (worst 1.749 ns at ``u_result_out.held_beat[4]``), 16 SRAM outputs over their 64 fF load limit (worst ``u_mem_operand.u_macro/A_DOUT[16]``, 106.6 fF)
+   * - clocks
+     - 8 clock pins over 150 ps of slew at typical (195 ps at ``g_element[1].u_element.tag_in[1]``)
+   * - rtl
+     - 2,201 of 5,203 registers and 3 SRAM read enables differ from the RTL (``rtl``), while the final netlist equals the synthesised one (``equiv``)
+   * - Own checks
+     - scan shift on all 8 chains, four-state reset, carry loop (worst +0.712 ns with OCV), clock trees (means 8 ps apart at fast), utilization 64.1%, TopMetal2 empty: all pass, and all negative tests reject their spoiled inputs
+
+Diagnosis
+---------
+
+The global-route estimate hid long wires. ``u_mem_operand`` sits on the east edge, and its outputs run up to 400 um to the port's capture registers, which the SRAM's 64 fF limit does not allow. The slow-slew pins are on long nets that the global-route repair saw as short.
+
+The clock slew misses are registers that the tree builder left on trunk nets, beside the leaf buffers that the trunk drives. ``g_element[1].u_element.tag_in[1]`` hangs 300 um from its ``sg13g2_buf_16`` driver. 26 registers hang on such nets.
+
+What follows: the eco stage, which extracts the routed wires, gives each trunk register a buffer of its own, repairs slew, load, setup and hold with the extracted parasitics, and reroutes only the nets that changed.
