@@ -73,3 +73,43 @@ The global-route estimate hid long wires. ``u_mem_operand`` sits on the east edg
 The clock slew misses are registers that the tree builder left on trunk nets, beside the leaf buffers that the trunk drives. ``g_element[1].u_element.tag_in[1]`` hangs 300 um from its ``sg13g2_buf_16`` driver. 26 registers hang on such nets.
 
 What follows: the eco stage, which extracts the routed wires, gives each trunk register a buffer of its own, repairs slew, load, setup and hold with the extracted parasitics, and reroutes only the nets that changed.
+
+Repair on the routed layout
+---------------------------
+
+The eco stage of 6d376d5 ran on that routed database in 1,852 s. It extracted the wires with the technology LEF's cut resistances and capacitance scaled by 1.12, which read more pessimistic than sign-off (-0.480 ns where sign-off had -0.122 ns), buffered the 26 trunk registers, and repaired slew, load, setup and hold. 303 cells changed. A first version rerouted only the nets of changed cells, and the router stopped on the old wires at the SRAM pins:
+
+.. code-block:: text
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(19.965, 129.99) end=(20.16, 130.62), layer Metal2 on net net390
+
+The stage now takes out every signal wire and routes again from the guides, which ended with 0 router violations after one antenna round. ``signoff run --only slack,electrical,clocks`` on the result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the eco stage
+     - After it
+   * - Worst setup slack (func, slow)
+     - -0.122 ns
+     - +0.079 ns
+   * - Worst hold slack (fast)
+     - +0.007 ns
+     - +0.044 ns
+   * - Slew misses at slow
+     - 107
+     - 15 (``u_mem_operand.u_macro/A_ADDR[1]`` 1.206 ns of 0.595)
+   * - Load misses at slow
+     - 16
+     - 5 (``u_mem_operand.u_macro/A_DOUT[5]`` 83.5 fF of 64)
+   * - Clock pins over 150 ps at typical
+     - 8
+     - 6 (``u_operand_port.capture_word[22]`` 171 ps)
+
+The remaining misses are on nets that the repair created. Their parasitics were wire-load estimates (EST-0027), and after routing some came out longer than the buffers allowed. The six clock pins sit on the operand capture tree, whose registers lie on both sides of ``u_mem_operand``.
+
+Layout of the reset fix
+-----------------------
+
+The RTL change of 1f2f485 (a reset on two registers, one flop more) moved the global placement enough that the flow of 6d376d5 reached global route at -0.900 ns of setup (TNS -38.7 ns), with slews up to 2.76 ns, against -0.114 ns before. The tree stage's new macro check moved 15 loads off nets that straddled ``u_mem_operand`` (the same flow without it gave -1.507 ns and 0.78 ns of register clock spread at fast). The remaining misses lie on data nets between the operand port's capture registers and logic on the other side of ``u_mem_operand``, which no vertical layer crosses. That layout has not been through sign-off.

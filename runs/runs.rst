@@ -76,3 +76,33 @@ Every run that decided something is listed here, newest last. Timing is at the s
      -
      - 64.1% utilization
      - ``clock-tree.rst``
+   * - Detailed route, first sign-off
+     - d8e39ec
+     - GDS, ``signoff run`` in both modes
+     - -0.122
+     - -0.122
+     - +0.007
+     - 0
+     - 0
+     - 64.1% utilization
+     - ``routing.rst``
+   * - Repair on the routed layout
+     - d8e39ec layout, eco stage of 6d376d5
+     - GDS, ``signoff --only slack,electrical,clocks``
+     - +0.079
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 64.2% utilization
+     - ``routing.rst``
+   * - Global route of the reset fix
+     - 1f2f485, stages of 6d376d5
+     - global route
+     - -0.900
+     - -38.66
+     - +0.030
+     - 0
+     -
+     - 64.2% utilization
+     - ``routing.rst``
