@@ -62,3 +62,12 @@ reason = "the block answers only OKAY (00) and SLVERR (10), so the low response 
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "every access is an aligned 32-bit word, so the two low address bits are ignored"
+
+# Outline fixed at RTL freeze
+[[goal]]
+figure = "core_area_um2"
+max = 1741694
+
+[[goal]]
+figure = "die_area_um2"
+max = 1801047
