@@ -22,14 +22,15 @@ bench:
 mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/mutants
 
-# constraints and taps on the placed design
-early: $(FLOW_BUILD)/place.odb
-	signoff run $(CONFIG) --early build/flow/place.odb --out build/signoff/early
 
 include flow/Makefile.flow
 include model/model.mk
 include scripts/gatesim.mk
 include scripts/reports.mk
+
+# Constraints and taps on the placed design
+early: $(FLOW_BUILD)/place.odb
+	signoff run $(CONFIG) --early $(FLOW_BUILD)/place.odb --out build/signoff/early
 
 # Full sign-off from the sources to the GDS
 # The project's own checks run first and all of them run, whatever one of

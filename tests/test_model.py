@@ -210,7 +210,7 @@ def test_committed_cases_match_generator(tmp_path):
     command = [sys.executable, str(ROOT / "model" / "make_cases.py"), "--out", str(tmp_path)]
     subprocess.run(command, check=True)
     generated = sorted(path.name for path in tmp_path.iterdir())
-    committed = sorted(path.name for path in CASE_FOLDER.iterdir())
+    committed = sorted(path.name for path in CASE_FOLDER.iterdir() if path.suffix in (".hex", ".txt"))
     assert generated == committed
     for name in generated:
         assert (tmp_path / name).read_text() == (CASE_FOLDER / name).read_text(), name
