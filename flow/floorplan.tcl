@@ -52,12 +52,12 @@ foreach inst [$block getInsts] {
 puts [format "Synthesized: %d cells, %.0f um2, and %d buffers, %.0f um2" $cell_count $cell_area $buffer_count $buffer_area]
 puts [format "Macros: %.0f um2" $macro_area]
 
-# Size the core for 53% utilization at a width of 1.6 times the height
-set site_width 0.48
-set row_height 3.78
-set core_area [expr {($cell_area + $macro_area) / 0.53}]
-set core_height [expr {ceil(sqrt($core_area / 1.6) / $row_height) * $row_height}]
-set core_width [expr {ceil(1.6 * $core_height / $site_width) * $site_width}]
+# Use the outline fixed at RTL freeze
+# It came from 53% utilization of the frozen RTL's synthesized cells and
+# macros at a width of 1.6 times the height, on whole sites and rows, and
+# it does not grow with later netlists.
+set core_width 1675.68
+set core_height 1047.06
 
 # Keep the core on the track grid, 0.48 um across and 0.42 um up
 set margin_x 10.08

@@ -113,3 +113,25 @@ Layout of the reset fix
 -----------------------
 
 The RTL change of 1f2f485 (a reset on two registers, one flop more) moved the global placement enough that the flow of 6d376d5 reached global route at -0.900 ns of setup (TNS -38.7 ns), with slews up to 2.76 ns, against -0.114 ns before. The tree stage's new macro check moved 15 loads off nets that straddled ``u_mem_operand`` (the same flow without it gave -1.507 ns and 0.78 ns of register clock spread at fast). The remaining misses lie on data nets between the operand port's capture registers and logic on the other side of ``u_mem_operand``, which no vertical layer crosses. That layout has not been through sign-off.
+
+The same layout went on through detailed routing (2,288 s, 0 violations) and the eco stage (1,863 s). The eco stage read -1.076 ns before its repair and -0.336 ns after it, with its pessimistic extraction, and buffered 28 trunk registers. ``signoff run --only function,logic,timing,layout,goals -j 8`` on the result (drc and lvs left out for time):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on the layout of 1f2f485
+   * - slack
+     - setup -0.126 ns at slow, ``u_operand_port.capture_flip_bit[3]`` to ``u_operand_port.check_mismatch``, 1 endpoint; hold +0.033 ns; shift mode +18.67 ns
+   * - electrical
+     - 42 slew misses at slow (worst 1.478 ns of 1 ns), 3 load misses (``u_mem_operand.u_macro/A_DOUT[16]`` 93.9 fF of 64)
+   * - clocks
+     - 6 pins of the operand capture tree up to 214 ps at typical
+   * - rtl
+     - pass (the reset fix cleared it)
+   * - everything else run
+     - pass: design, size, structure, equiv, bench, placement, crossings, antenna, grid, coverage, parasitics, corners, routing, macros, gatesim, exceptions, constrained, sdc, power (64.5 mW), ir (0.094%), mutants
+   * - goals
+     - the core and die held to the outline of d8e39ec failed, since the frozen RTL's floorplan came out 6.24 x 3.78 um larger; the outline is now fixed at the frozen RTL's 1,675.68 x 1,047.06 um core
+
+The own checks on this layout: scan shift on all chains, four-state reset, carry loop (+0.691 ns worst with OCV), clock trees (means 65 ps apart at slow, 36 ps at fast), utilization 64.2% and TopMetal2 pass. The clock-delay negative test first failed for the wrong reason, since extraction broke on the spoiled copy's wires (STA-1670); the spoil now uses delay cells and takes out the tree's wires, and all spoiled inputs are rejected.

@@ -106,3 +106,13 @@ Every run that decided something is listed here, newest last. Timing is at the s
      -
      - 64.2% utilization
      - ``routing.rst``
+   * - Frozen RTL, routed and repaired
+     - 1f2f485, stages of 6d376d5
+     - GDS, ``signoff`` without drc and lvs
+     - -0.126
+     - -0.126
+     - +0.033
+     - 0
+     - 0
+     - 64.2% utilization
+     - ``routing.rst``

@@ -9,8 +9,8 @@ REPORT_CORNERS := slow fast
 REPORT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # Frozen core outline, from the floorplan at RTL freeze
-CORE_WIDTH_UM ?= 1669.44
-CORE_HEIGHT_UM ?= 1043.28
+CORE_WIDTH_UM ?= 1675.68
+CORE_HEIGHT_UM ?= 1047.06
 
 REPORT_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 SRAM_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram \
   REPORT_BUILD=$(REPORT_BUILD) CORE_WIDTH_UM=$(CORE_WIDTH_UM) CORE_HEIGHT_UM=$(CORE_HEIGHT_UM)

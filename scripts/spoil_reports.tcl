@@ -56,9 +56,11 @@ foreach pair $moved {
   $iterm connect $donor
 }
 
-# Weaken every buffer of the cfg_clk tree
-# Swapping the masters keeps the wires, so the copy needs no new routing.
-set weak [[ord::get_db] findMaster sg13g2_buf_1]
+# Slow every buffer of the cfg_clk tree
+# Each becomes a delay cell, so that cfg_clk arrives late at both corners.
+# The tree's wires are taken out too, since extraction breaks on wires that
+# no longer meet the swapped cells' pins.
+set weak [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 set nets [list [[$block findBTerm cfg_clk] getNet]]
 set swapped 0
 while {[llength $nets]} {
@@ -72,10 +74,15 @@ while {[llength $nets]} {
       lappend nets $output
     }
     if {![$inst swapMaster $weak]} {
-      error "cannot swap [$inst getName] to sg13g2_buf_1"
+      error "cannot swap [$inst getName] to sg13g2_dlygate4sd3_1"
+    }
+    foreach tree_net [list $net $output] {
+      if {$tree_net ne "NULL" && [$tree_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$tree_net getWire]
+      }
     }
     incr swapped
   }
 }
 write_db $folder/clock_delay.odb
-puts "Wrote $folder/clock_delay.odb with $swapped cfg_clk buffers swapped to sg13g2_buf_1"
+puts "Wrote $folder/clock_delay.odb with $swapped cfg_clk buffers swapped to sg13g2_dlygate4sd3_1"

@@ -4,27 +4,27 @@ Jericho-PKE is a residue-checked Montgomery exponentiation engine for RSA moduli
 
 ![Routed layout: macro strips north and south, exponent macro west, operand macro east](doc/layout_route.png)
 
-The routed design of d8e39ec after its eco stage (`make picture_route`). The north strip holds the modulus and ladder memories, the south strip the two product banks, the turned exponent memory sits on the west edge and the operand memory on the east edge, with the element chain in the band between them. `doc/layout_place.png` shows the placement of 96c17af.
+The routed design of 1f2f485 after its eco stage (`make picture_route`). The north strip holds the modulus and ladder memories, the south strip the two product banks, the turned exponent memory sits on the west edge and the operand memory on the east edge, with the element chain in the band between them. `doc/layout_place.png` shows the placement of 96c17af.
 
 ## Targets and results
 
-The block is not signed off. One full `signoff run` in both modes has been made, on the routed layout of d8e39ec (RTL of 96c17af), and it failed five checks, each listed in `signoff/pending`. The RTL fix that run called for (1f2f485) has been laid out only to global route. Each figure names the run in `runs/` that made it.
+The block is not signed off. The frozen RTL (1f2f485) has been laid out to GDS with the flow of 6d376d5 and judged by `signoff run` in both modes without drc and lvs, which failed slack, electrical and clocks (each in `signoff/pending`). The earlier layout of d8e39ec went through a complete run, drc and lvs included, both clean. Each figure names the run in `runs/` that made it.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| 133 MHz, 7.518 ns at the slow corner with OCV, both modes | setup -0.122 ns (2 endpoints), hold +0.007 ns; after the eco stage +0.079 ns and +0.044 ns; shift mode +19.0 ns | `runs/routing.rst`, d8e39ec layout |
+| 133 MHz, 7.518 ns at the slow corner with OCV, both modes | setup -0.126 ns (1 endpoint), hold +0.033 ns; shift mode +18.67 ns | `runs/routing.rst`, 1f2f485 layout |
 | 2048-bit multiply at most 4,500 cycles with four elements, scaling as 1/elements | 5,902 cycles with three elements, 4,426.5 scaled | bench `mul2048`, 1f2f485 |
 | Identical cycle counts for the two 1024-bit workload jobs | 31,408 and 31,408 | bench `workload`, 1f2f485 |
-| About 30,000 placed cells, at most 60,000 | 45,142 placed cells (5,984 of them tie cells), 32,758 logic cells | `signoff`, d8e39ec layout |
-| Outline at 53% starting utilization, width 1.6 x height | core 1,669.44 x 1,043.28 um (1,741,693 um2), die 1,689.60 x 1,065.96 um (1,801,046 um2), 64.1% utilization after routing | `make report_utilization`, d8e39ec layout |
-| Carry loop single-cycle at the slow corner with OCV | +0.712 ns worst, 54 endpoints in three elements, all captured one period after launch | `make report_carry_loop`, d8e39ec layout |
-| Clock trees within 150 ps of each other, fanout at most 8 | mean arrivals 35 ps apart at slow and 8 ps at fast, largest fanout 8; clock-pin slew up to 195 ps at typical against 150 (`signoff/pending`) | `make report_clock_trees`, `signoff`, d8e39ec layout |
-| Signals on Metal1 to Metal5, nothing on TopMetal2 | 0 um of wire above Metal5, 0 shapes on TopMetal2, routing and DRC clean, LVS clean | `signoff`, `make check_top_metal`, d8e39ec layout |
-| Static IR drop within 3% per rail | 0.072% (0.86 mV) at 62.9 mW, fed over the TopMetal1 pin straps | `signoff`, d8e39ec layout |
-| Full scan, eight chains | 5,130 flops on 8 chains (159 on cfg_clk, 710 or 711 on core_clk), every chain shifts | `make scan_shift`, d8e39ec layout |
-| Testbench on RTL and netlists | 6 of 6 runs pass on the RTL, the synthesised and the final netlist | `signoff`, d8e39ec layout and 1f2f485 |
-| Mutants, 26 of 30 and 14 of 20 in control logic | 28 of 30 and 15 of 20; seven survivors change no port (`runs/mutants.rst`) | `signoff --only mutants`, 1f2f485 |
-| Coverage, 90% of lines and branches | 99.8% of lines, 99.6% of branches | `signoff --only coverage`, 1f2f485 |
+| About 30,000 placed cells, at most 60,000 | 46,169 placed cells (5,985 of them tie cells), 33,059 logic cells | `signoff`, 1f2f485 layout |
+| Outline at 53% starting utilization, width 1.6 x height | core 1,675.68 x 1,047.06 um (1,754,538 um2), die 1,695.84 x 1,069.74 um (1,814,108 um2), 64.2% utilization after routing | `make report_utilization`, 1f2f485 layout |
+| Carry loop single-cycle at the slow corner with OCV | +0.691 ns worst, 54 endpoints in three elements, all captured one period after launch | `make report_carry_loop`, 1f2f485 layout |
+| Clock trees within 150 ps of each other, fanout at most 8 | mean arrivals 65 ps apart at slow and 36 ps at fast, largest fanout 8; clock-pin slew up to 214 ps at typical against 150 (`signoff/pending`) | `make report_clock_trees`, `signoff`, 1f2f485 layout |
+| Signals on Metal1 to Metal5, nothing on TopMetal2 | 0 um of wire above Metal5, 0 shapes on TopMetal2, routing clean; DRC and LVS clean on the layout of d8e39ec | `signoff`, `make check_top_metal`, 1f2f485 and d8e39ec layouts |
+| Static IR drop within 3% per rail | 0.094% (1.12 mV) at 64.5 mW, fed over the TopMetal1 pin straps | `signoff`, 1f2f485 layout |
+| Full scan, eight chains | 5,131 flops on 8 chains, every chain shifts | `make scan_shift`, 1f2f485 layout |
+| Testbench on RTL and netlists | 6 of 6 runs pass on the RTL, the synthesised and the final netlist; `rtl` and `equiv` pass | `signoff`, 1f2f485 layout |
+| Mutants, 26 of 30 and 14 of 20 in control logic | 28 of 30 and 15 of 20; seven survivors change no port (`runs/mutants.rst`) | `signoff`, 1f2f485 |
+| Coverage, 90% of lines and branches | 99.8% of lines, 99.6% of branches | `signoff`, 1f2f485 |
 
 ## Using the repository
 
@@ -67,18 +67,17 @@ Required tools: `signoff` (the sign-off command of this machine), OpenROAD with 
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design review table, the reference model and its vectors, the Murphi models of the replay protocol, the full RTL at three elements, the testbench with its mutation check, the constraints for both modes, and the flow from synthesis to GDS: scan chains, both clock trees, global and detailed routing on Metal1 to Metal5 with antenna repair, a repair stage on the routed layout, and the GDS streamed by KLayout. `make signoff` runs the project's own checks (scan shift, four-state reset in Icarus, carry loop, clock trees, utilization, TopMetal2), each with a negative test, and then `signoff` in both modes.
 
-RTL freeze is declared at 1f2f485. The outline is fixed at a core of 1,669.44 x 1,043.28 um (1,741,693 um2) in a die of 1,689.60 x 1,065.96 um (1,801,046 um2). From here, CI runs coverage with the other source checks, and an RTL change needs a reason from a report, a review or a failing test, written in its commit.
+RTL freeze is declared at 1f2f485. The outline is fixed at a core of 1,675.68 x 1,047.06 um (1,754,538 um2) in a die of 1,695.84 x 1,069.74 um (1,814,108 um2), from 53% utilization of the frozen RTL's synthesized area; `flow/floorplan.tcl` now sets it as constants, and two goals hold the core and die areas to it. From here, CI runs coverage with the other source checks, and an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
-Open, each in `signoff/pending` with its figure:
-- The layout of the frozen RTL. The reset fix moved the placement so that the operand port's logic lies on both sides of `u_mem_operand`, and global route ended at -0.900 ns (`runs/routing.rst`). It has not been routed or signed off.
-- Setup, slew, load and clock slew on the routed layout of d8e39ec. The eco stage met setup and hold there, but left 15 slew, 5 load and 6 clock-slew misses on nets around `u_mem_operand`.
-- The `rtl` check, which failed on d8e39ec's layout and passed on a netlist of the fixed RTL synthesised by the stock flow, outside `make`.
-- `runs/signoff.csv` for the `record` check, to be written by the first complete run on the frozen RTL's layout.
+Open (the first two are rows of `signoff/pending`, with their figures):
+- Setup (-0.126 ns), 42 slew and 3 load misses, and 6 clock pins at 214 ps of slew, all on nets around `u_mem_operand` (`runs/routing.rst`).
+- drc and lvs on the frozen RTL's layout, and with them a complete `make signoff` from a clean checkout; `runs/signoff.csv` for the `record` check follows from that run.
+- Hand-off timing and abstract views (Liberty per corner, LEF) are not written yet.
 
 Known weak points:
 - `u_mem_operand` runs through the east half of the core and splits the operand port's logic. No vertical layer crosses it, so nets across it detour, and small netlist changes move how many do.
 - The eco stage repairs against wire-load estimates on the nets it creates, so some of its buffers come out too weak once routed.
-- Each scan flop carries its own tie cell for the unused asynchronous reset pin, which adds 5,984 instances.
+- Each scan flop carries its own tie cell for the unused asynchronous reset pin, which adds about 5,985 instances.
 - The testbench cannot vary NUM_ELEMENTS, so four and five elements were run only in scratch benches outside the repository, not under `signoff`.
-- The four-state simulation resets the netlist and reads two registers; it runs no job, so X on the memory and compute paths after a START is not checked.
+- The four-state simulation resets the netlist and reads two registers. It runs no job, so X on the memory and compute paths after a START is not checked.
 - The IR-drop figure feeds each rail over all its TopMetal1 pin straps, as a top-level TopMetal2 grid would; the top level's own drop comes on top.
