@@ -323,7 +323,7 @@ Macro halos are at least 20 um and channels at least 40 um. Signals route on Met
 Area budget
 -----------
 
-The five 256x48 macros cover 354,249 um² and the 256x16 macro 28,127 um², 382,377 um² together. With three elements, synthesis gives 32,771 logic cells. The outline is sized so that these cells and the macros fill 53% of the core, which gives a core of 1,669.44 x 1,043.28 um (``runs/placement.rst``). Buffers, tie cells and the clock tree added later raise the utilization of that fixed outline.
+The five 256x48 macros cover 354,249 um² and the 256x16 macro 28,127 um², 382,377 um² together. With three elements, synthesis of the frozen RTL gives 33,059 logic cells. The outline is sized so that these cells and the macros fill 53% of the core, which gives a core of 1,675.68 x 1,047.06 um in a die of 1,695.84 x 1,069.74 um, fixed at RTL freeze (``runs/routing.rst``). Buffers, tie cells and the clock tree added later raise the utilization of that fixed outline.
 
 Timing budget
 -------------

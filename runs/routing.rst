@@ -114,7 +114,7 @@ Layout of the reset fix
 
 The RTL change of 1f2f485 (a reset on two registers, one flop more) moved the global placement enough that the flow of 6d376d5 reached global route at -0.900 ns of setup (TNS -38.7 ns), with slews up to 2.76 ns, against -0.114 ns before. The tree stage's new macro check moved 15 loads off nets that straddled ``u_mem_operand`` (the same flow without it gave -1.507 ns and 0.78 ns of register clock spread at fast). The remaining misses lie on data nets between the operand port's capture registers and logic on the other side of ``u_mem_operand``, which no vertical layer crosses. That layout has not been through sign-off.
 
-The same layout went on through detailed routing (2,288 s, 0 violations) and the eco stage (1,863 s). The eco stage read -1.076 ns before its repair and -0.336 ns after it, with its pessimistic extraction, and buffered 28 trunk registers. ``signoff run --only function,logic,timing,layout,goals -j 8`` on the result (drc and lvs left out for time):
+The same layout went on through detailed routing (2,288 s, 0 violations) and the eco stage (1,863 s). The eco stage read -1.076 ns before its repair and -0.336 ns after it, with its pessimistic extraction, and buffered 28 trunk registers. ``signoff run --only function,logic,timing,layout,goals -j 8`` on the result (drc and lvs left out for time, lvs then run alone and passed, 11 of 11 items in 674 s):
 
 .. list-table::
    :header-rows: 1

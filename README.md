@@ -8,7 +8,7 @@ The routed design of 1f2f485 after its eco stage (`make picture_route`). The nor
 
 ## Targets and results
 
-The block is not signed off. The frozen RTL (1f2f485) has been laid out to GDS with the flow of 6d376d5 and judged by `signoff run` in both modes without drc and lvs, which failed slack, electrical and clocks (each in `signoff/pending`). The earlier layout of d8e39ec went through a complete run, drc and lvs included, both clean. Each figure names the run in `runs/` that made it.
+The block is not signed off. The frozen RTL (1f2f485) has been laid out to GDS with the flow of 6d376d5 and judged by `signoff run` in both modes without drc, which failed slack, electrical and clocks (each in `signoff/pending`); lvs passed in a run of its own. The earlier layout of d8e39ec went through a complete run, drc and lvs included, both clean. Each figure names the run in `runs/` that made it.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
@@ -19,7 +19,7 @@ The block is not signed off. The frozen RTL (1f2f485) has been laid out to GDS w
 | Outline at 53% starting utilization, width 1.6 x height | core 1,675.68 x 1,047.06 um (1,754,538 um2), die 1,695.84 x 1,069.74 um (1,814,108 um2), 64.2% utilization after routing | `make report_utilization`, 1f2f485 layout |
 | Carry loop single-cycle at the slow corner with OCV | +0.691 ns worst, 54 endpoints in three elements, all captured one period after launch | `make report_carry_loop`, 1f2f485 layout |
 | Clock trees within 150 ps of each other, fanout at most 8 | mean arrivals 65 ps apart at slow and 36 ps at fast, largest fanout 8; clock-pin slew up to 214 ps at typical against 150 (`signoff/pending`) | `make report_clock_trees`, `signoff`, 1f2f485 layout |
-| Signals on Metal1 to Metal5, nothing on TopMetal2 | 0 um of wire above Metal5, 0 shapes on TopMetal2, routing clean; DRC and LVS clean on the layout of d8e39ec | `signoff`, `make check_top_metal`, 1f2f485 and d8e39ec layouts |
+| Signals on Metal1 to Metal5, nothing on TopMetal2 | 0 um of wire above Metal5, 0 shapes on TopMetal2, routing and LVS clean; DRC clean on the layout of d8e39ec, not run on that of 1f2f485 | `signoff`, `make check_top_metal`, 1f2f485 and d8e39ec layouts |
 | Static IR drop within 3% per rail | 0.094% (1.12 mV) at 64.5 mW, fed over the TopMetal1 pin straps | `signoff`, 1f2f485 layout |
 | Full scan, eight chains | 5,131 flops on 8 chains, every chain shifts | `make scan_shift`, 1f2f485 layout |
 | Testbench on RTL and netlists | 6 of 6 runs pass on the RTL, the synthesised and the final netlist; `rtl` and `equiv` pass | `signoff`, 1f2f485 layout |
@@ -71,7 +71,7 @@ RTL freeze is declared at 1f2f485. The outline is fixed at a core of 1,675.68 x 
 
 Open (the first two are rows of `signoff/pending`, with their figures):
 - Setup (-0.126 ns), 42 slew and 3 load misses, and 6 clock pins at 214 ps of slew, all on nets around `u_mem_operand` (`runs/routing.rst`).
-- drc and lvs on the frozen RTL's layout, and with them a complete `make signoff` from a clean checkout; `runs/signoff.csv` for the `record` check follows from that run.
+- drc on the frozen RTL's layout, and with it a complete `make signoff` from a clean checkout; `runs/signoff.csv` for the `record` check follows from that run.
 - Hand-off timing and abstract views (Liberty per corner, LEF) are not written yet.
 
 Known weak points:
