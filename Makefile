@@ -34,7 +34,8 @@ early: $(FLOW_BUILD)/place.odb
 
 # Full sign-off from the sources to the GDS
 # The project's own checks run first and all of them run, whatever one of
-# them finds. signoff then runs every check in both modes.
+# them finds. signoff then runs every check in both modes. SIGNOFF_FLAGS=--record
+# writes the run's figures to runs/signoff.csv.
 OWN_CHECKS = scan_shift four_state report_carry_loop report_clock_trees report_utilization check_top_metal \
   scan_shift_negative four_state_negative reports_negative
 
@@ -50,10 +51,11 @@ own_checks: $(FLOW_BUILD)/final.gds
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
+SIGNOFF_FLAGS ?=
 signoff: $(FLOW_BUILD)/final.gds
 	@status=0; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
-	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/jericho_pke || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/jericho_pke || status=1; \
 	exit $$status
 
 # Layout picture of the placed design, written to doc/layout_place.png

@@ -69,6 +69,52 @@ foreach inst [$block getInsts] {
     dict lappend tree_buffers [tree_position $inst] $inst
   }
 }
+
+# Move a buffer across the macro when half its loads or more lie there
+# Where every buffer of a tree level stands on one side of a macro, no load
+# on the other side finds a buffer beside it. Such a buffer goes to the
+# middle of its loads across the macro, and its input net detours instead,
+# which only a buffer's input sees. Detailed placement legalizes it below.
+set moved_buffers 0
+foreach buffers [dict values $tree_buffers] {
+  foreach inst $buffers {
+    set output [$inst findITerm X]
+    lassign [pin_location $output] driver_x driver_y
+    set loads 0
+    set across {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      incr loads
+      lassign [pin_location $iterm] load_x load_y
+      foreach macro_box $macro_boxes {
+        if {[crosses_macro $macro_box $driver_x $driver_y $load_x $load_y]} {
+          lappend across [list $load_x $load_y]
+          break
+        }
+      }
+    }
+    if {[llength $across] == 0 || 2 * [llength $across] < $loads} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach point $across {
+      set sum_x [expr {$sum_x + [lindex $point 0]}]
+      set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    set box [$inst getBBox]
+    set x [expr {$sum_x / [llength $across] - ([$box xMax] - [$box xMin]) / 2}]
+    set y [expr {$sum_y / [llength $across] - ([$box yMax] - [$box yMin]) / 2}]
+    puts "Moving [$inst getName] to its [llength $across] of $loads loads across a macro"
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    incr moved_buffers
+  }
+}
+puts "Moved $moved_buffers tree buffers across a macro to their loads"
+
 set moved_loads 0
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]

@@ -1,0 +1,180 @@
+# Jericho-PKE repair rounds on the routed layout
+#
+# One round extracts the routed wires, repairs slew, load, setup and hold
+# against them, legalizes the new and resized cells and routes the design
+# again. The first round of the eco stage also buffers the registers hung
+# on clock trunk nets. Repair sizes the buffers that it adds against
+# wire-load estimates of their new nets (EST-0027), so a second round,
+# on the parasitics extracted after the first, mends what that missed.
+
+# A net's pins, sorted
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+
+# Write the timing figures of the loaded parasitics
+proc write_timing_figures {channel label} {
+  puts $channel "$label: worst setup slack at slow [format %.3f [sta::worst_slack -max -corner slow]] ns"
+  puts $channel "$label: total negative slack at slow [format %.3f [sta::total_negative_slack -max -corner slow]] ns"
+  puts $channel "$label: worst hold slack at fast [format %.3f [sta::worst_slack -min -corner fast]] ns"
+  puts $channel "$label: worst hold slack at slow [format %.3f [sta::worst_slack -min -corner slow]] ns"
+  # The counts need the limit checks run first
+  utl::redirectStringBegin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  utl::redirectStringEnd
+  puts $channel "$label: slew misses [sta::max_slew_violation_count], load misses [sta::max_capacitance_violation_count], fanout misses [sta::max_fanout_violation_count]"
+  flush $channel
+}
+
+# Buffer the registers hung on clock trunk nets
+# The tree builder left a few registers on nets that drive leaf buffers,
+# up to 300 um from the driver, where their clock slew passed 150 ps at the
+# typical corner. Each gets a clock buffer of its own beside it, which also
+# brings its arrival nearer the leaves' one buffer later.
+proc buffer_trunk_registers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set trunk_registers 0
+  foreach net [$block getNets] {
+    set driver ""
+    set buffers 0
+    set register_pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[string match clkbuf_* [$inst getName]]} {
+        incr buffers
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        lappend register_pins $iterm
+      }
+    }
+    if {$driver eq "" || ![string match clkbuf_* [$driver getName]] || $buffers == 0} {
+      continue
+    }
+    foreach iterm $register_pins {
+      incr trunk_registers
+      set box [[$iterm getInst] getBBox]
+      set x [expr {[$box xMin] / double($dbu)}]
+      set y [expr {[$box yMin] / double($dbu)}]
+      insert_buffer -net [get_nets [$net getName]] -load_pins [get_pins [[$iterm getInst] getName]/CLK] \
+        -buffer_cell sg13g2_buf_2 -location [list $x $y] \
+        -buffer_name clkbuf_trunk_$trunk_registers -net_name clknet_trunk_$trunk_registers
+    }
+  }
+  puts "Buffered $trunk_registers registers on clock trunk nets"
+  return $trunk_registers
+}
+
+# Route every signal net again from the guides, then repair antennas
+# The router cannot read back its own off-grid access wires at the SRAM
+# pins (DRT-1010, non-orthogonal wire), so no old wire is kept.
+proc route_again {violations_file antennas_file} {
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -output_drc $violations_file -droute_end_iter 64 -verbose 1
+
+  # Repair antennas on the new wires, up to three rounds
+  set rounds 0
+  while {[check_antennas] && $rounds < 3} {
+    incr rounds
+    remove_fillers
+    repair_antennas -iterations 1 -ratio_margin 10
+    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+    check_placement -verbose
+    global_connect
+    detailed_route -output_drc $violations_file -droute_end_iter 64 -verbose 1
+  }
+  check_antennas -report_file $antennas_file
+  if {![design_is_routed]} {
+    error "the design has unrouted nets"
+  }
+  return $rounds
+}
+
+# One round of repair on extracted parasitics, ending routed
+proc repair_round {round summary} {
+  global flow_build
+  set block [ord::get_db_block]
+
+  # Note each cell's master and place, and each net's pins
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set pins_before [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set pins_before [$net getName] [net_pins $net]
+    }
+  }
+
+  # Read extracted parasitics
+  extract_routed $flow_build/eco_round${round}_before.spef
+  write_timing_figures $summary "round $round, before"
+  report_checks -path_delay max -corner slow -group_path_count 10 -format end
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+  remove_fillers
+  global_route -start_incremental
+  set trunk_registers 0
+  if {$round == 1} {
+    set trunk_registers [buffer_trunk_registers]
+  }
+
+  # Repair slew and load
+  # Long wires from the SRAM outputs and to the result port broke the
+  # Liberty limits once extracted, which the global-route estimate hid.
+  repair_design -slew_margin 15 -cap_margin 15
+
+  # Repair setup, then hold
+  repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap,buffer" -verbose
+  repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -verbose
+  detailed_placement
+  check_placement -verbose
+
+  # Count the new, resized and moved cells and the nets whose pins changed
+  set changed_cells 0
+  set changed_nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed_nets [$net getName] 1
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      dict set changed_nets $name 1
+    }
+  }
+  puts "Round $round changed $changed_cells cells and [dict size $changed_nets] nets"
+  global_route -end_incremental -congestion_report_file $flow_build/eco_round${round}_congestion.rpt
+
+  set antenna_rounds [route_again $flow_build/eco_round${round}_violations.rpt $flow_build/eco_round${round}_antennas.rpt]
+  puts $summary "round $round: trunk registers buffered $trunk_registers, cells changed $changed_cells, nets changed [dict size $changed_nets]"
+  puts $summary "round $round: router violations [detailed_route_num_drvs], antenna repair rounds $antenna_rounds"
+  flush $summary
+}
