@@ -4,7 +4,7 @@ CONFIG := signoff/jericho_pke.toml
 PYTHON ?= python3
 THREADS ?= 4
 
-.PHONY: all test bench mutants early model cases picture picture_route signoff own_checks
+.PHONY: all test bench mutants early model cases picture picture_route signoff own_checks views
 
 all: place
 
@@ -27,6 +27,7 @@ include flow/Makefile.flow
 include model/model.mk
 include scripts/gatesim.mk
 include scripts/reports.mk
+include scripts/views.mk
 
 # Constraints and taps on the placed design
 early: $(FLOW_BUILD)/place.odb
@@ -36,8 +37,8 @@ early: $(FLOW_BUILD)/place.odb
 # The project's own checks run first and all of them run, whatever one of
 # them finds. signoff then runs every check in both modes. SIGNOFF_FLAGS=--record
 # writes the run's figures to runs/signoff.csv.
-OWN_CHECKS = scan_shift four_state report_carry_loop report_clock_trees report_utilization check_top_metal \
-  scan_shift_negative four_state_negative reports_negative
+OWN_CHECKS = scan_shift four_state report_carry_loop report_clock_trees report_utilization check_top_metal check_views \
+  scan_shift_negative four_state_negative reports_negative check_views_negative
 
 own_checks: $(FLOW_BUILD)/final.gds
 	@failed=""; \
