@@ -1,11 +1,16 @@
 # Jericho-PKE repair rounds on the routed layout
 #
-# One round extracts the routed wires, repairs slew, load, setup and hold
-# against them, legalizes the new and resized cells and routes the design
-# again. The first round of the eco stage also buffers the registers hung
-# on clock trunk nets. Repair sizes the buffers that it adds against
-# wire-load estimates of their new nets (EST-0027), so a second round,
-# on the parasitics extracted after the first, mends what that missed.
+# One round extracts the routed wires, routes the design globally again,
+# repairs slew, load, setup and hold, legalizes the new and resized cells
+# and routes the design in detail again. The first round of the eco stage
+# also buffers the registers hung on clock trunk nets.
+#
+# Repair times the nets that it leaves alone with the extracted parasitics
+# and the nets that it makes or changes with global-route estimates. Without
+# fresh global routes it took wire-load models for those (EST-0027), which
+# carry no wire in this kit, and its buffers came out too weak once routed
+# (42 slew and 3 load misses at sign-off). A second round, on the
+# parasitics extracted after the first, mends what the estimates missed.
 
 # A net's pins, sorted
 proc net_pins {net} {
@@ -70,16 +75,29 @@ proc buffer_trunk_registers {} {
   return $trunk_registers
 }
 
-# Route every signal net again from the guides, then repair antennas
+# Take out every signal wire and route the design globally again
 # The router cannot read back its own off-grid access wires at the SRAM
-# pins (DRT-1010, non-orthogonal wire), so no old wire is kept.
-proc route_again {violations_file antennas_file} {
+# pins (DRT-1010, non-orthogonal wire), so no old wire is kept. The global
+# routes kept in the database miss the pins of cells added since, which
+# stops repair (RSZ-0074), so they are made again with the global-route
+# stage's layer adjustments.
+proc global_route_again {congestion_file} {
   set block [ord::get_db_block]
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  grt::clear
+  set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4-Metal5 0.15
+  global_route -congestion_iterations 30 -congestion_report_file $congestion_file
+}
+
+# Route every signal net in detail from the guides, then repair antennas
+proc route_again {violations_file antennas_file} {
   set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect
@@ -121,13 +139,18 @@ proc repair_round {round summary} {
   }
 
   # Read extracted parasitics
-  extract_routed $flow_build/eco_round${round}_before.spef
+  set spef $flow_build/eco_round${round}_before.spef
+  extract_routed $spef
   write_timing_figures $summary "round $round, before"
   report_checks -path_delay max -corner slow -group_path_count 10 -format end
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+  # Estimate new nets from global routes, keep the extracted ones
   remove_fillers
+  global_route_again $flow_build/eco_round${round}_congestion.rpt
   global_route -start_incremental
+  estimate_parasitics -global_routing
+  read_spef $spef
   set trunk_registers 0
   if {$round == 1} {
     set trunk_registers [buffer_trunk_registers]
@@ -171,7 +194,7 @@ proc repair_round {round summary} {
     }
   }
   puts "Round $round changed $changed_cells cells and [dict size $changed_nets] nets"
-  global_route -end_incremental -congestion_report_file $flow_build/eco_round${round}_congestion.rpt
+  global_route -end_incremental -congestion_report_file $flow_build/eco_round${round}_congestion_repair.rpt
 
   set antenna_rounds [route_again $flow_build/eco_round${round}_violations.rpt $flow_build/eco_round${round}_antennas.rpt]
   puts $summary "round $round: trunk registers buffered $trunk_registers, cells changed $changed_cells, nets changed [dict size $changed_nets]"
