@@ -55,3 +55,28 @@ Test
 ----
 
 Hold ``test_mode`` at 0 and ``scan_en`` at 0 in functional mode. In shift mode hold ``test_mode`` at 1. The eight scan chains each run on one clock, and ``scan_out`` is constant 0 while ``test_mode`` is 0.
+
+Views
+-----
+
+``make views`` writes the hand-off views to ``build/views`` from the final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``jericho_pke.gds``
+     - The layout, streamed by KLayout with the kit's cell and SRAM layouts merged in
+   * - ``jericho_pke.lef``
+     - Abstract: outline, pins and obstructions on Metal1 to Metal5, supply pins on TopMetal1
+   * - ``jericho_pke_slow.lib``, ``jericho_pke_fast.lib``
+     - Timing models at the slow (1.08 V, 125 °C) and fast (1.32 V, -40 °C) corners, each written in a session with only its own corner loaded
+   * - ``jericho_pke_slow.spef``, ``jericho_pke_fast.spef``
+     - Parasitics of the routed wires: nominal extraction rules with capacitance times 1.12 for the slow corner, nominal for the fast one
+   * - ``jericho_pke.v``
+     - Final netlist without fill cells
+   * - ``jericho_pke_func.sdc``, ``jericho_pke_shift.sdc``
+     - Block constraints of the two modes
+
+The timing models are written from the functional constraints without ``set_driving_cell``, so that the top level's own drivers are not counted twice. Their input arcs hold the block's clock insertion delay: an input needs about 1.1 ns of hold after the clock edge at the pin at the slow corner, which the top level's clock and hold repair must meet. ``make check_views`` holds the views' pins to the netlist's ports, the LEF to the die, and each fast clock-to-output arc below the slow one.

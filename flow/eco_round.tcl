@@ -145,16 +145,20 @@ proc repair_round {round summary} {
   report_checks -path_delay max -corner slow -group_path_count 10 -format end
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-  # Estimate new nets from global routes, keep the extracted ones
+  # Buffer trunk registers ahead of the global route
+  # insert_buffer stops with a floating-point exception (signal 8) once
+  # repair estimates from incremental global routes.
   remove_fillers
-  global_route_again $flow_build/eco_round${round}_congestion.rpt
-  global_route -start_incremental
-  estimate_parasitics -global_routing
-  read_spef $spef
   set trunk_registers 0
   if {$round == 1} {
     set trunk_registers [buffer_trunk_registers]
   }
+
+  # Estimate new nets from global routes, keep the extracted ones
+  global_route_again $flow_build/eco_round${round}_congestion.rpt
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  read_spef $spef
 
   # Repair slew and load
   # Long wires from the SRAM outputs and to the result port broke the

@@ -135,3 +135,54 @@ The same layout went on through detailed routing (2,288 s, 0 violations) and the
      - the core and die held to the outline of d8e39ec failed, since the frozen RTL's floorplan came out 6.24 x 3.78 um larger; the outline is now fixed at the frozen RTL's 1,675.68 x 1,047.06 um core
 
 The own checks on this layout: scan shift on all chains, four-state reset, carry loop (+0.691 ns worst with OCV), clock trees (means 65 ps apart at slow, 36 ps at fast), utilization 64.2% and TopMetal2 pass. The clock-delay negative test first failed for the wrong reason, since extraction broke on the spoiled copy's wires (STA-1670); the spoil now uses delay cells and takes out the tree's wires, and all spoiled inputs are rejected.
+
+Repair against fresh global routes
+----------------------------------
+
+The eco stage's slew and load misses above sat on nets that its own repair had made. Its log showed why: repair ran with no parasitics of its own for the nets it changed,
+
+.. code-block:: text
+
+   [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+and the kit's Liberty carries no wire in its wire-load models. A second repair round on the frozen layout's eco database, in a scratch run with the repair of ``flow/eco.tcl`` as it then stood (commit b225719), read the extraction (-0.656 ns, 42 slew and 3 load misses by the flow's pessimistic extraction), found 22 slew-violating nets, believed them all mended after 2 buffers and 8 resized cells, and began setup repair at -0.228 ns. Repair needs its new nets estimated from global routes, but the global routes kept in the routed database miss the pins of cells added since the global-route stage, and repair stopped on them:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place15252/X' and net 'net15251' at grid (1674000, 428400): found route to 4 pins, expected 6
+
+Each eco round (``flow/eco_round.tcl``, f6396e5) now extracts the routed wires, takes out every signal wire, routes the design globally again with the global-route stage's layer adjustments (47 s), estimates parasitics from those routes, reads the extracted parasitics back over them, and only then repairs: nets that repair leaves alone keep their extracted values, and nets that it makes or changes get global-route estimates. Detailed routing then starts from the new guides. The eco stage runs two such rounds, the second on the parasitics extracted after the first.
+
+One such round on the frozen layout's eco database (scratch run, 8 threads, 42 minutes beside two other flows) changed 86 cells and 188 nets and ended with 0 router violations after two antenna rounds. By the flow's own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the round
+     - After it
+   * - Worst setup slack at slow
+     - -0.656 ns
+     - +0.180 ns
+   * - Worst hold slack at fast
+     - +0.050 ns
+     - +0.021 ns
+   * - Slew misses at slow
+     - 42
+     - 0
+   * - Load misses at slow
+     - 3
+     - 1 (``u_mem_operand.u_macro/A_DOUT[7]``, 0.07 pF of 0.064)
+
+OpenROAD counts antenna diodes as loads, so it reported three nets over a fanout of 8 (15 at most) after the round's antenna repair; signoff leaves diodes out of fanout. This scratch round did not go through ``signoff``: its figures are the flow's extraction only, and the operand capture tree's clock slew was not touched by it.
+
+Operand capture tree
+--------------------
+
+The clock-pin slew misses (214 ps at typical, limit 150) were the registers ``u_operand_port.capture_word[14]`` to ``[32]``, placed south of ``u_mem_operand`` and hung from leaf buffers that the tree builder had put north of it. The tree stage's macro check (6d376d5) found no buffer of the same level on the south side and left them, which its log said:
+
+.. code-block:: text
+
+   No buffer beside u_operand_port.capture_word\[24\]$_DFF_P_ for clknet_3_4_0_u_operand_port.capture_clk
+
+From b225719 the tree stage first moves a tree buffer to the middle of its loads across a macro when half of its loads or more lie there, and then moves the remaining stragglers to a buffer on their own side. On the frozen RTL this moved 8 buffers (four of the operand capture tree) and 25 loads, and no register of that tree was left without a buffer on its side. Only the moved buffers' input nets now go round the macro, and a buffer input has the electrical limit of 1 ns, not the clock-pin limit. The clean-checkout build of f6396e5 reached global route at -0.534 ns (TNS -10.8 ns), with the core_clk register arrivals spread over 0.226 ns at fast, against -0.900 ns (TNS -38.7 ns) and 0.405 ns for the frozen layout.

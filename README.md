@@ -37,9 +37,10 @@ The block is not signed off. The frozen RTL (1f2f485) has been laid out to GDS w
 | `make mutants` | Adds the mutation check to `make bench` |
 | `make synth floorplan pdn place` | Synthesis with OpenROAD-flow-scripts, then the block's own floorplan, power grid and placement stages |
 | `make cts grt` | Clock trees with setup and hold repair, then global routing with repair and antenna diodes |
-| `make route eco final gds` | Detailed routing on Metal1 to Metal5, repair on the routed layout with extracted parasitics, the final database, DEF and netlist, and the GDS streamed by KLayout |
-| `make signoff` | Builds everything up to the GDS, runs the project's own checks and their negative tests, then `signoff run` in both modes |
-| `make own_checks` | The project's own checks alone: scan shift, four-state reset, carry loop, clock trees, utilization, TopMetal2 |
+| `make route eco final gds` | Detailed routing on Metal1 to Metal5, two rounds of repair on the routed layout with extracted parasitics, the final database, DEF and netlist, and the GDS streamed by KLayout |
+| `make views` | The hand-off views in `build/views`: GDS, abstract LEF, Liberty at slow and fast, SPEF, netlist and constraints, checked by `make check_views` (`doc/integration.rst`) |
+| `make signoff` | Builds everything up to the GDS, runs the project's own checks and their negative tests, then `signoff run` in both modes; `SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv` |
+| `make own_checks` | The project's own checks alone: scan shift, four-state reset, carry loop, clock trees, utilization, TopMetal2, hand-off views |
 | `make picture` | Writes `doc/layout_place.png` from the placed database |
 | `make check_floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
