@@ -186,3 +186,74 @@ The clock-pin slew misses (214 ps at typical, limit 150) were the registers ``u_
    No buffer beside u_operand_port.capture_word\[24\]$_DFF_P_ for clknet_3_4_0_u_operand_port.capture_clk
 
 From b225719 the tree stage first moves a tree buffer to the middle of its loads across a macro when half of its loads or more lie there, and then moves the remaining stragglers to a buffer on their own side. On the frozen RTL this moved 8 buffers (four of the operand capture tree) and 25 loads, and no register of that tree was left without a buffer on its side. Only the moved buffers' input nets now go round the macro, and a buffer input has the electrical limit of 1 ns, not the clock-pin limit. The clean-checkout build of f6396e5 reached global route at -0.534 ns (TNS -10.8 ns), with the core_clk register arrivals spread over 0.226 ns at fast, against -0.900 ns (TNS -38.7 ns) and 0.405 ns for the frozen layout.
+
+Clean build of 2b70fd7 and its sign-off
+---------------------------------------
+
+The first clean build of f6396e5 (a fresh clone, an empty build folder) stopped in the eco stage's first round, 122 s in:
+
+.. code-block:: text
+
+   rsz::Resizer::insertBufferPostProcess(odb::dbInst*) in /usr/local/bin/openroad.bin
+   make: *** [flow/Makefile.flow:100: .../build/flow/eco.odb] Error 136
+
+``insert_buffer`` for the trunk registers fails with a floating-point exception once repair estimates from incremental global routes; 2b70fd7 buffers them before the round's global route. ``make signoff SIGNOFF_FLAGS=--record`` then ran in a fresh clone of 2b70fd7 whose build folder began as a copy of that clean build, so the stages up to detailed routing, whose inputs had not changed, were kept by their content checksums, and the eco stage onwards ran anew. A second clone of 2b70fd7 built everything from an empty folder and reached the same eco figures to the last digit (stopped in its sign-off to free the machine).
+
+Tree stage: 8 tree buffers moved across a macro to their loads, 25 loads moved. Global route: -0.534 ns (TNS -10.8 ns) after repair, against -0.900 ns (TNS -38.7 ns) for the frozen layout. Eco stage (two rounds, 28 trunk registers buffered, 395 and 92 cells changed, 0 router violations), by the flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before round 1
+     - Before round 2
+     - After round 2
+   * - Worst setup slack at slow
+     - -0.521 ns
+     - -0.176 ns
+     - -0.002 ns
+   * - Worst hold slack at fast
+     - -0.042 ns
+     - +0.028 ns
+     - +0.044 ns
+   * - Slew misses at slow
+     - 107
+     - 9
+     - 9
+   * - Load misses at slow
+     - 19
+     - 4
+     - 4
+
+``signoff`` on that layout: clocks passed every item (the clock-pin slew at typical had been 214 ps; the only failure in the group was the pending row, under which nothing failed any more). Slack failed at -0.091 ns on ``res_ready`` to ``u_result_out.res_data[25]`` (28 endpoints, TNS -1.288 ns), and electrical on 15 slew pins (worst ``_79194_/S``, 2.019 ns of 1, four mux selects north of ``u_mem_operand`` driven by a ``sg13g2_buf_2`` south of it) and 5 load pins (``u_mem_operand.u_macro/A_DOUT[44]``, 100.9 fF of 64, whose first wire runs 200 um to a repair buffer).
+
+The flow's figure for the res_ready path differed from sign-off's because the eco rounds kept the port budgets read before they buffered the trunk and repaired: the final stage, which reads the constraints afresh, gave -0.213 ns with its pessimistic extraction. Re-read after extraction, the flow gave -0.110 ns (TNS -1.416 ns), 16 slew and 5 load misses, against sign-off's -0.091 ns (TNS -1.288 ns), 15 and 5.
+
+Trial of a rule-based last repair
+---------------------------------
+
+A trial stage on the eco database of 2b70fd7 (8 threads, 3,022 s, not kept in the flow) extracted the wires, read the port budgets again, and mended the 11 nets past a slew or load limit by rule: a ``sg13g2_buf_4`` beside each of the five ``u_mem_operand`` output pins, ``sg13g2_buf_8`` for four weak buffer drivers (among them the mux-select driver above), and a ``sg13g2_buf_8`` beside two other drivers. It then repaired setup and hold against fresh global routes and routed the design again (0 violations, two antenna rounds). By the flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Worst setup slack at slow (budgets read again)
+     - -0.110 ns
+     - +0.014 ns
+   * - Worst hold slack at fast
+     - +0.050 ns
+     - -0.181 ns
+   * - Slew misses at slow
+     - 16
+     - 7
+   * - Load misses at slow
+     - 5
+     - 0
+   * - core_clk register arrivals at slow
+     - 1.791 to 2.094 ns
+     - 1.801 to 2.411 ns
+
+Load and setup closed, but the registers of the operand capture tree came out up to 0.3 ns later, and their scan inputs and the capture gate missed hold (``u_operand_port.capture_word[39]`` SCD, -0.181 ns). Every round takes out all wires, clock nets included, so the tree's nets that go round ``u_mem_operand`` were routed anew after hold repair had run. The trial was not run through ``signoff`` and did not enter the flow. What it points to for the next repair: keep the clock nets' wires, or repair hold after the last routing, and buffer the macro output pins by rule as the trial did.

@@ -116,3 +116,53 @@ Every run that decided something is listed here, newest last. Timing is at the s
      - 0
      - 64.2% utilization
      - ``routing.rst``
+   * - Second repair round, frozen layout (scratch)
+     - eco stage of f6396e5 on the eco database of 1f2f485
+     - detailed route, flow's extraction only
+     - +0.180
+     - 0
+     - +0.021
+     - 0
+     - 0
+     - 64.3% utilization
+     - ``routing.rst``
+   * - Clean build, global route
+     - f6396e5
+     - global route
+     - -0.534
+     - -10.81
+     - +0.011
+     - 0
+     -
+     - 64.1% utilization
+     - ``routing.rst``
+   * - Clean build, eco stage stopped
+     - f6396e5
+     - eco stage, signal 8 in insert_buffer
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``routing.rst``
+   * - Clean-clone sign-off
+     - 2b70fd7
+     - GDS, ``make signoff`` in both modes
+     - -0.091
+     - -1.288
+     - HOLD_PLACEHOLDER
+     - 0
+     - 0
+     - 64.3% utilization
+     - ``routing.rst``
+   * - Rule-based last repair (trial)
+     - 2b70fd7 eco database, stage not kept
+     - detailed route, flow's extraction only
+     - +0.014
+     - 0
+     - -0.181
+     - 0
+     - 0
+     - 64.3% utilization
+     - ``routing.rst``
