@@ -79,4 +79,4 @@ Views
    * - ``jericho_pke_func.sdc``, ``jericho_pke_shift.sdc``
      - Block constraints of the two modes
 
-The timing models are written from the functional constraints without ``set_driving_cell``, so that the top level's own drivers are not counted twice. Their input arcs hold the block's clock insertion delay: an input needs about 1.1 ns of hold after the clock edge at the pin at the slow corner, which the top level's clock and hold repair must meet. ``make check_views`` holds the views' pins to the netlist's ports, the LEF to the die, and each fast clock-to-output arc below the slow one.
+The timing models are written from the functional constraints without ``set_driving_cell``, so that the top level's own drivers are not counted twice. Their input arcs hold the block's clock insertion delay: in the views of 2b70fd7 (``make signoff`` in a clean clone), an input needs 0.42 to 1.51 ns of hold after the clock edge at the pin at the slow corner and 0.21 to 0.67 ns at the fast corner, which the top level's clock and hold repair must meet. ``make check_views`` holds the views' pins to the netlist's ports, the LEF to the die, and each fast clock-to-output arc below the slow one.

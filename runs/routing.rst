@@ -227,6 +227,16 @@ Tree stage: 8 tree buffers moved across a macro to their loads, 25 loads moved. 
 
 ``signoff`` on that layout: clocks passed every item (the clock-pin slew at typical had been 214 ps; the only failure in the group was the pending row, under which nothing failed any more). Slack failed at -0.091 ns on ``res_ready`` to ``u_result_out.res_data[25]`` (28 endpoints, TNS -1.288 ns), and electrical on 15 slew pins (worst ``_79194_/S``, 2.019 ns of 1, four mux selects north of ``u_mem_operand`` driven by a ``sg13g2_buf_2`` south of it) and 5 load pins (``u_mem_operand.u_macro/A_DOUT[44]``, 100.9 fF of 64, whose first wire runs 200 um to a repair buffer).
 
+The whole ``make signoff`` of 2b70fd7 took about 95 minutes of sign-off after the own checks, which all passed (scan shift through 8 chains, four-state reset, carry loop +0.619 ns, clock trees 73 ps apart at slow and 38 ps at fast, utilization 64.3%, TopMetal2 empty, hand-off views, and every negative test). ``signoff`` passed design, bench, coverage (99.8% and 99.6%), mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power (64.3 mW), ir (0.100%), drc (0 violations, 5,668 s), lvs, corners, parasitics, sdc, constrained, exceptions and goals, and wrote 20 figures to ``runs/signoff.csv``. Its verdict line:
+
+.. code-block:: text
+
+   SIGNOFF FAIL jericho_pke (not signed off): 25 passed; failed: clocks; open: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The one failure was the pending row for clocks, under which nothing failed any more; the row has been removed.
+
+A complete ``make signoff`` from an empty build folder also ran on ba568b1 (the frozen layout, flow before this work), in 202 minutes: every own check passed, drc 0 and lvs clean, and it ended ``SIGNOFF OPEN`` with slack (-0.126 ns), electrical, clocks (214 ps) and record open, the same figures as the earlier runs on that layout.
+
 The flow's figure for the res_ready path differed from sign-off's because the eco rounds kept the port budgets read before they buffered the trunk and repaired: the final stage, which reads the constraints afresh, gave -0.213 ns with its pessimistic extraction. Re-read after extraction, the flow gave -0.110 ns (TNS -1.416 ns), 16 slew and 5 load misses, against sign-off's -0.091 ns (TNS -1.288 ns), 15 and 5.
 
 Trial of a rule-based last repair

@@ -116,6 +116,16 @@ Every run that decided something is listed here, newest last. Timing is at the s
      - 0
      - 64.2% utilization
      - ``routing.rst``
+   * - Complete sign-off from an empty build folder
+     - ba568b1 (frozen layout)
+     - GDS, ``make signoff`` in both modes
+     - -0.126
+     - -0.126
+     - +0.033
+     - 0
+     - 0
+     - 64.2% utilization
+     - ``routing.rst``
    * - Second repair round, frozen layout (scratch)
      - eco stage of f6396e5 on the eco database of 1f2f485
      - detailed route, flow's extraction only
@@ -151,7 +161,7 @@ Every run that decided something is listed here, newest last. Timing is at the s
      - GDS, ``make signoff`` in both modes
      - -0.091
      - -1.288
-     - HOLD_PLACEHOLDER
+     - +0.038
      - 0
      - 0
      - 64.3% utilization
