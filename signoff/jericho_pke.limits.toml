@@ -89,3 +89,8 @@ max = 4500
 figure = "exp1024_cycle_difference"
 value = "abs(bench_exp1024_first_cycles - bench_exp1024_second_cycles)"
 max = 0
+
+# the outline fixed at RTL freeze from 53% starting utilization, width 1.6 times height
+[[goal]]
+figure = "die_area_um2"
+max = 1814109

@@ -67,7 +67,3 @@ reason = "every access is an aligned 32-bit word, so the two low address bits ar
 [[goal]]
 figure = "core_area_um2"
 max = 1754539
-
-[[goal]]
-figure = "die_area_um2"
-max = 1814109

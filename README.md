@@ -70,7 +70,7 @@ Required tools: `signoff` (the sign-off command of this machine), OpenROAD with 
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design review table, the reference model and its vectors, the Murphi models of the replay protocol, the full RTL at three elements, the testbench with its mutation check, the constraints for both modes, the flow from synthesis to GDS (scan chains, both clock trees, global and detailed routing on Metal1 to Metal5 with antenna repair, two repair rounds on the routed layout, the GDS streamed by KLayout), the hand-off views, and `make signoff` with the project's own checks (scan shift, four-state reset in Icarus, carry loop, clock trees, utilization, TopMetal2, views), each with a negative test. `runs/signoff.csv` holds the figures of the run on 2b70fd7.
 
-RTL freeze is declared at 1f2f485. The outline is fixed at a core of 1,675.68 x 1,047.06 um (1,754,538 um2) in a die of 1,695.84 x 1,069.74 um (1,814,108 um2), from 53% utilization of the frozen RTL's synthesized area; `flow/floorplan.tcl` sets it as constants, and two goals hold the core and die areas to it. CI runs coverage with the other source checks, and an RTL change needs a reason from a report, a review or a failing test, written in its commit.
+RTL freeze is declared at 1f2f485. The outline is fixed at a core of 1,675.68 x 1,047.06 um (1,754,538 um2) in a die of 1,695.84 x 1,069.74 um (1,814,108 um2), from 53% utilization of the frozen RTL's synthesized area; `flow/floorplan.tcl` sets it as constants, a project goal holds the core area to it and a locked limit the die area. CI runs coverage with the other source checks, and an RTL change needs a reason from a report, a review or a failing test, written in its commit.
 
 Open (rows of `signoff/pending`, with their figures):
 - Setup at slow, -0.091 ns on `res_ready` to 28 result registers. The eco rounds repair against the port budgets read before they change the clock tree, so the flow saw this path at -0.002 ns (`runs/routing.rst`).
