@@ -4,7 +4,7 @@ CONFIG := signoff/jericho_pke.toml
 PYTHON ?= python3
 THREADS ?= 4
 
-.PHONY: all test bench mutants early model cases picture picture_route signoff own_checks views
+.PHONY: all test bench mutants early model cases picture picture_route signoff own_checks views elements
 
 all: place
 
@@ -28,6 +28,7 @@ include model/model.mk
 include scripts/gatesim.mk
 include scripts/reports.mk
 include scripts/views.mk
+include scripts/elements.mk
 
 # Constraints and taps on the placed design
 early: $(FLOW_BUILD)/place.odb

@@ -1478,15 +1478,16 @@ module jericho_pke_tb;
   endtask
 
   // Borrow injection armed after a copy mismatch, before the copy replay reloads the borrow registers
-  // The replay's borrow pass is a borrow register load of that multiply. If the injection takes it, the write run meets a
-  // split pair as the job's second mismatch and ARM clears. If it does not, the job ends with one replay and ARM stays
-  // set. Either way ARM must agree with the outcome.
+  // The replay's borrow pass is the only borrow register load of that multiply still to come, and it must take the
+  // injection. The write run then meets a split pair as the job's second mismatch, so the job faults with one replay and
+  // ARM clear. A job that ends with ARM still set never tested the reload, and fails.
   task automatic borrow_in_copy_replay(input int multiply);
     logic [31:0] inject;
     logic [31:0] value;
     logic [31:0] status;
     string label;
     int polls;
+    longint cleared_edge;
     label = $sformatf("small1024_e1 borrow armed during the copy replay of multiply %0d", multiply);
     job_defaults();
     inject = 32'h0;
@@ -1512,19 +1513,23 @@ module jericho_pke_tb;
     end
     if (value[0])
       report($sformatf("%s: copy read injection still armed after %0d polls", label, polls));
+    cleared_edge = core_edge;
     inject[5:2] = 4'(STREAM_BORROW);
     write_expect(ADDR_INJECT, inject, OKAY, label);
+    $display("%s: copy read flip seen at core cycle %0d, borrow armed at %0d", label, cleared_edge, write_taken_core_edge);
 
-    // Take the outcome from STATUS and check ARM and the job against it
+    // Check that the borrow injection fired and faulted the job
     wait_streams();
     read_status(status, label);
-    job_outcome = status[STATUS_FAULT] ? OUTCOME_FAULT : OUTCOME_REPLAY;
     read_register(ADDR_INJECT, value, label);
-    if (value[0] !== !status[STATUS_FAULT])
-      report($sformatf("%s: INJECT reads %h after a job that %s", label, value,
-                       pick(status[STATUS_FAULT], "faulted on the flipped borrow", "ended with one replay")));
+    if (value[0] !== 1'b0 || !status[STATUS_FAULT])
+      report($sformatf("%s: INJECT %h and STATUS %h after the job, so the borrow injection did not fire in the copy replay",
+                       label, value, status));
     write_expect(ADDR_INJECT, 32'h0, OKAY, label);
+    job_outcome = OUTCOME_FAULT;
     check_job(label);
+    if (job_replays != 1)
+      report($sformatf("%s: REPLAYS %0d, expected the one copy replay before the fault", label, job_replays));
     deadline_edge = 0;
     job_defaults();
   endtask
