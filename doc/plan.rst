@@ -314,9 +314,13 @@ A 256x48 macro is 596.48 x 118.78 um with all its pins on one long edge, and it 
    * - West edge, between the strips
      - ``u_mem_exponent``, turned by 90 degrees, pins facing east
    * - East edge, mid-height
-     - ``u_mem_operand``, pins facing south
+     - ``u_mem_operand``, upright (MXR90), pins facing west
    * - Band between the strips
-     - Head and sequencer at the west, elements from west to east, tail and result port at the east below ``u_mem_operand``
+     - Head and sequencer at the west, elements from west to east
+   * - East column, between the strips and ``u_mem_operand``
+     - Register file under the AXI pins, tail, operand port and result port, with the result pins on the east edge below ``u_mem_operand``
+
+The operand macro stands upright so that no net has to cross it. Laid along the width at mid-height, it blocked Metal1 to Metal4 across a third of the core, and every net between the north-east and the south-east detoured round its west end or crossed it on Metal5 (``runs/floorplan.rst``).
 
 Macro halos are at least 20 um and channels at least 40 um. Signals route on Metal1 to Metal5, and over the macros only Metal5 is free. The power grid has Metal1 rails, Metal5 straps (sparse over logic, dense over the macros to strap their Metal4 supply pins) and TopMetal1 straps, with the block's supply pins on TopMetal1. Nothing is drawn on TopMetal2, which belongs to the top level. VDDARRAY is joined to VDD.
 

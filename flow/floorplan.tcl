@@ -93,9 +93,13 @@ set channel 40.0
 
 # Place the macros
 # Every macro has its pins on the lower long edge in R0, so R0 faces them
-# south and MX north. R90 turns that edge to the east.
+# south and MX north. R90 turns that edge to the east and MXR90 to the west.
+# place_macro measures a mirrored quarter turn unturned and rejects it
+# (MPL-0034), so the database places them.
 proc put_macro {inst x y orientation} {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  set dbu [[ord::get_db_block] getDefUnits]
+  $inst setOrient $orientation
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM
 }
 
@@ -110,8 +114,11 @@ put_macro $product_b [expr {$left + $wide_width + $channel}] $bottom MX
 # Turn the exponent macro against the west edge, pins facing east
 put_macro $exponent $left [expr {$middle - $narrow_width / 2}] R90
 
-# Place the operand macro against the east edge, pins facing south
-put_macro $operand [expr {$right - $wide_width}] [expr {$middle - $wide_height / 2}] R0
+# Stand the operand macro against the east edge, pins facing west
+# Laid along the width, it split the east third of the core, and nets
+# between the north-east and the south-east had to detour round it. Upright,
+# it leaves a full-height column between it and the strips.
+put_macro $operand [expr {$right - $wide_height}] [expr {$middle - $wide_width / 2}] MXR90
 
 foreach inst [list $modulus $ladder $operand $product_a $product_b $exponent] {
   set box [$inst getBBox]
@@ -124,13 +131,13 @@ foreach inst [list $modulus $ladder $operand $product_a $product_b $exponent] {
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # Place the pins by side
-# West and east pins keep clear of the macros on those edges. North and
-# south pins sit in the free eastern corners, away from the strips.
+# West pins keep clear of the macros on that edge, and the result pins lie
+# on the east edge below the operand macro, beside the result stage. North
+# and south pins sit in the free eastern corners, away from the strips.
 set strip_end [expr {$left + 2 * $wide_width + $channel + $halo}]
 set exponent_top [expr {$middle + $narrow_width / 2 + $halo}]
 set north_strip_bottom [expr {$top - $wide_height - $halo}]
-set operand_bottom [expr {$middle - $wide_height / 2 - $halo}]
-set south_strip_top [expr {$bottom + $wide_height + $halo}]
+set operand_bottom [expr {$middle - $wide_width / 2 - $halo}]
 
 set west_pins [get_ports {op_data[*] op_valid op_ready}]
 set east_pins [get_ports {res_data[*] res_valid res_ready}]
@@ -138,7 +145,7 @@ set north_pins [get_ports {s_axi_* irq}]
 set south_pins [get_ports {core_clk cfg_clk core_rst_n cfg_rst_n test_mode scan_en scan_in[*] scan_out[*]}]
 
 set_io_pin_constraint -pin_names $west_pins -region "left:$exponent_top-$north_strip_bottom"
-set_io_pin_constraint -pin_names $east_pins -region "right:$south_strip_top-$operand_bottom"
+set_io_pin_constraint -pin_names $east_pins -region "right:[expr {$bottom + $halo}]-$operand_bottom"
 set_io_pin_constraint -pin_names $north_pins -region "top:$strip_end-$right"
 set_io_pin_constraint -pin_names $south_pins -region "bottom:$strip_end-$right"
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks

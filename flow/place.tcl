@@ -19,6 +19,63 @@ set_global_routing_layer_adjustment Metal2-Metal5 0.05
 # since the placer raises it to what the cell area needs.
 global_placement -density 0.6 -routability_driven -timing_driven -pad_left 1 -pad_right 1
 
+# Share tie cells among nearby pins
+# Synthesis ties the reset pin of every flop without a reset, and the
+# floorplan gives each such pin a tie cell of its own. After global
+# placement, the ties in each square share one cell for up to eight pins.
+proc share_tie_cells {master_name square max_loads} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set side [expr {$square * $dbu}]
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} continue
+    set net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads $iterm
+      }
+    }
+    lassign [$inst getLocation] x y
+    dict lappend groups "[expr {int($x / $side)}] [expr {int($y / $side)}]" [list $x $inst $net $loads]
+  }
+
+  set kept 0
+  set removed 0
+  dict for {key entries} $groups {
+    set keeper_net NULL
+    set count 0
+    foreach entry [lsort -integer -index 0 $entries] {
+      lassign $entry x inst net loads
+      if {$keeper_net eq "NULL" || $count + [llength $loads] > $max_loads} {
+        set keeper_net $net
+        set count [llength $loads]
+        incr kept
+        continue
+      }
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $keeper_net
+      }
+      incr count [llength $loads]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  puts "$master_name: $kept tie cells kept, $removed removed"
+}
+
+share_tie_cells sg13g2_tiehi 40.0 8
+share_tie_cells sg13g2_tielo 40.0 8
+
 # Stitch the scan chains by location
 stitch_scan_chains 8 30.0
 

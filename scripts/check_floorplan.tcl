@@ -73,7 +73,7 @@ puts "Macros"
 set plan {
   u_mem_modulus   RM_IHPSG13_1P_256x48_c2_bm_bist south
   u_mem_ladder    RM_IHPSG13_1P_256x48_c2_bm_bist south
-  u_mem_operand   RM_IHPSG13_1P_256x48_c2_bm_bist south
+  u_mem_operand   RM_IHPSG13_1P_256x48_c2_bm_bist west
   u_mem_product_a RM_IHPSG13_1P_256x48_c2_bm_bist north
   u_mem_product_b RM_IHPSG13_1P_256x48_c2_bm_bist north
   u_mem_exponent  RM_IHPSG13_1P_256x16_c2_bm_bist east
@@ -137,7 +137,8 @@ if {[dict size $boxes] == 6} {
   report [expr {[near $product_a_left $core_left] && [near $product_a_bottom $core_bottom]}] "u_mem_product_a flush with the core's south-west corner"
   report [expr {[near $product_b_bottom $core_bottom] && $product_b_left > $product_a_right && $product_b_right < $core_right - 100}] "u_mem_product_b in the south strip, east of u_mem_product_a, south-east corner free"
   report [expr {[near $exponent_left $core_left] && $exponent_bottom > $product_a_top && $exponent_top < $modulus_bottom}] "u_mem_exponent flush with the west edge, between the strips"
-  report [expr {[near $operand_right $core_right] && abs(($operand_bottom + $operand_top) / 2 - $middle) < 4}] "u_mem_operand flush with the east edge at mid-height"
+  report [expr {[near $operand_right $core_right] && abs(($operand_bottom + $operand_top) / 2 - $middle) < 4 && $operand_top - $operand_bottom > $operand_right - $operand_left}] "u_mem_operand upright, flush with the east edge at mid-height"
+  report [expr {$operand_left > max($ladder_right, $product_b_right) + 40}] "a column free of macros between u_mem_operand and the strips"
 
   # Channels between macros, 40 um at least
   set names [dict keys $boxes]
@@ -213,6 +214,23 @@ foreach bterm [$block getBTerms] {
 }
 report [expr {![llength $misplaced]}] "signal pins on their sides and on Metal2 to Metal5 [lrange $misplaced 0 5]"
 report [expr {![llength $unplanned]}] "every signal pin has a side [lrange $unplanned 0 5]"
+
+# Keep the result pins below the operand macro
+if {[dict exists $boxes u_mem_operand]} {
+  set operand_bottom [lindex [dict get $boxes u_mem_operand] 1]
+  set above {}
+  foreach bterm [$block getBTerms] {
+    if {![string match res_* [$bterm getName]]} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[microns [$box yMax]] > $operand_bottom} {
+          lappend above [$bterm getName]
+        }
+      }
+    }
+  }
+  report [expr {![llength $above]}] "result pins below u_mem_operand [lrange $above 0 5]"
+}
 
 # Layers
 puts "Layers"
