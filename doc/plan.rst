@@ -126,7 +126,7 @@ The term ``s/2 + 12 * NUM_ELEMENTS + 40`` of a multiply covers the drain of the 
      - 3,648
      - 3,600
 
-Five elements miss the scaled limit by 48 cycles, because the formula allows twelve cycles of chain drain for each element. The block is built with three elements, the count whose synthesized size comes nearest the planned 30,000 cells (``runs/synthesis.rst``).
+Five elements miss the scaled limit by 48 cycles, because the formula allows twelve cycles of chain drain for each element. The block is built with three elements, the count whose synthesized size comes nearest the planned 30,000 cells (``runs/element-count.rst``).
 
 .. list-table:: Job time with three elements
    :header-rows: 1
