@@ -267,3 +267,42 @@ A trial stage on the eco database of 2b70fd7 (8 threads, 3,022 s, not kept in th
      - 1.801 to 2.411 ns
 
 Load and setup closed, but the registers of the operand capture tree came out up to 0.3 ns later, and their scan inputs and the capture gate missed hold (``u_operand_port.capture_word[39]`` SCD, -0.181 ns). Every round takes out all wires, clock nets included, so the tree's nets that go round ``u_mem_operand`` were routed anew after hold repair had run. The trial was not run through ``signoff`` and did not enter the flow. What it points to for the next repair: keep the clock nets' wires, or repair hold after the last routing, and buffer the macro output pins by rule as the trial did.
+
+Why the eco rounds take out every wire
+--------------------------------------
+
+The error that made the eco stage take out every wire (DRT-1010) comes from extraction, not from repair. ``extract_parasitics`` rewrites each net's wire in place as ordered paths, and the detailed router then misreads the paths that end on an off-track pin. These are the SRAM pins, which are not on the 0.48 um Metal2 pitch (``A_BIST_DIN[1]`` is centred at x = 25.595, between the tracks at 25.44 and 25.92), and two port pins. No macro origin can put them on the tracks, since the pins of one macro lie at many different offsets from the pitch. On the routed database of 2b70fd7 the smallest case is three commands, and it gave 35 errors on 34 nets in the router's first iteration, while the same database read without extraction routed normally:
+
+.. code-block:: text
+
+   read_db route.odb; extract_routed x.spef; detailed_route
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(25.595, 129.99) end=(25.44, 131.88), layer Metal2 on net net450
+
+In every case the reported segment joins the path's end point at the pin to the point two before it, as if the jog between them were skipped. This was seen from outside the router, whose source was not read.
+
+A trial stage on the routed database of 2b70fd7 extracted a copy of the database in a separate session, so that the routing session never held rewritten wires, and kept every wire that repair did not change. The global router skips nets that already have a detailed wire, and the guides kept in the database miss the pins added since (RSZ-0074, EST-0026), so repair estimated the nets that it changed from placement. Changed nets were routed globally after their wires were taken out. Clock nets were never taken out, and registers kept their size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow's extraction)
+     - Full reroute
+     - Trial
+   * - Run time
+     - 5,364 s
+     - 2,744 s
+   * - Worst setup at slow
+     - -0.002 ns
+     - +0.097 ns
+   * - Worst hold at fast
+     - +0.044 ns
+     - +0.052 ns
+   * - Slew and load misses
+     - 9 and 4
+     - 45 and 6
+   * - Nets rerouted
+     - every net
+     - 158 in round 1, 0 in round 2
+
+Hold read +0.050 ns before the second round's repair and +0.052 ns after its routing, and the router changed no clock net in that round. The trial did not enter the flow, for two faults. The router did not join the trunk buffers to the trunk wires that were kept, which left 25 clock nets open, and neither ``design_is_routed`` nor the router's violation count showed it. The slew misses sit on nets that ``route.odb`` had already routed 3 to 12 times their bounding box (2,696 um of wire for 232 um), which a full reroute replaces. What a next trial needs: the trunk registers buffered in the tree stage, so that no round touches a clock net, and the wires of detoured nets and of nets over a limit taken out at the start of each round.
