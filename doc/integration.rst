@@ -3,7 +3,7 @@ Integrating Jericho-PKE
 
 Jericho-PKE is delivered as one hard block of 1,695.84 x 1,069.74 um with six SRAM macros inside. ``make views`` writes its views from the final layout in ``build/flow`` to ``build/views`` and checks them with ``make check_views``. The views never rebuild the layout, so build it with ``make gds`` first, and name the commit that built it with ``LAYOUT_COMMIT`` when it is not the checked-out one.
 
-Every figure on this page comes from the layout of 2b70fd7, the layout that ``make signoff`` ran on. The views were written from it by ``make views LAYOUT_COMMIT=2b70fd7``, and the power and IR-drop figures come from that sign-off run (``runs/signoff.csv``).
+The figures on this page come from the layout of b977ab6, on which ``u_mem_operand`` stands upright against the east edge. Its views were written by ``make views`` as part of ``make signoff`` in a clean checkout of that commit. Power and IR drop are the exception. They have not been measured on b977ab6, and the figures given are those of the sign-off run of 2b70fd7 (``runs/signoff.csv``), the layout before the operand macro was turned.
 
 Views
 -----
@@ -16,7 +16,7 @@ Views
      - Checked against
    * - ``jericho_pke.gds``
      - The layout, streamed by KLayout with the kit's cell and SRAM layouts merged in
-     - Copied unchanged from the layout on which ``signoff`` found no DRC error and a clean LVS
+     - Copied unchanged from the final layout, which ``signoff`` checks for DRC and LVS
    * - ``jericho_pke.lef``
      - Abstract: outline, pins and obstructions on Metal1 to Metal5, supply pins on TopMetal1
      - ``check_views``: size equal to the die of the final DEF, pins equal to the netlist's ports plus VDD and VSS
@@ -28,7 +28,7 @@ Views
      - Nothing. ``signoff`` extracts afresh and uses 0.88 times nominal at the fast corner.
    * - ``jericho_pke.v``
      - Final netlist without fill cells
-     - Sign-off ran the testbench on the final netlist of this layout. ``check_views`` takes its ports as the reference for the other views.
+     - ``signoff`` runs the testbench on the final netlist of the layout. ``check_views`` takes its ports as the reference for the other views.
    * - ``jericho_pke_func.sdc``, ``jericho_pke_shift.sdc``
      - Block constraints of the two modes, with every port budget written as a number
      - ``check_views``: no file, command or variable from outside the file, read by OpenSTA with the netlist and the kit's slow Liberty without a warning, and ``check_setup`` clean
@@ -44,7 +44,7 @@ Views
 Figures of the layout
 ---------------------
 
-These figures change with the layout. After ``make views`` you find the arrivals in the port-budget comment of ``jericho_pke_func.sdc`` and the Liberty figures in ``build/views/work/check_views.log``. Power and IR drop come from the sign-off record.
+These figures change with the layout. After ``make views`` you find the arrivals in the port-budget comment of ``jericho_pke_func.sdc`` and the Liberty figures in ``build/views/work/check_views.log``. Power and IR drop come from the sign-off record of 2b70fd7.
 
 .. list-table::
    :header-rows: 1
@@ -53,27 +53,27 @@ These figures change with the layout. After ``make views`` you find the arrivals
      - Slow
      - Fast
    * - Mean clock arrival at the registers, ``core_clk``
-     - 1.977 ns
-     - 0.822 ns
+     - 1.944 ns
+     - 0.819 ns
    * - Mean clock arrival at the registers, ``cfg_clk``
-     - 2.013 ns
-     - 0.873 ns
+     - 1.907 ns
+     - 0.829 ns
    * - Rising clock tree path in the Liberty, ``core_clk``
-     - 0.818 to 1.906 ns
-     - 0.361 to 0.885 ns
+     - 0.761 to 1.796 ns
+     - 0.339 to 0.797 ns
    * - Rising clock tree path in the Liberty, ``cfg_clk``
-     - 1.963 to 1.986 ns
-     - 0.851 to 0.870 ns
+     - 1.857 to 1.881 ns
+     - 0.805 to 0.823 ns
    * - Hold at the input pins
-     - 0.419 (``op_valid``) to 1.509 ns (``s_axi_awaddr[3]``)
-     - 0.213 (``res_ready``) to 0.672 ns (``s_axi_awaddr[3]``)
+     - 0.622 (``s_axi_araddr[3]``) to 1.393 ns (``s_axi_wdata[21]``)
+     - 0.350 (``s_axi_araddr[3]``) to 0.620 ns (``s_axi_wdata[17]``)
    * - Setup at the input pins
-     - -1.374 to 1.525 ns (``res_ready``)
-     - -0.626 to 0.666 ns (``res_ready``)
-   * - Power, typical corner (1.20 V, 25 °C)
+     - -1.259 (``s_axi_wdata[21]``) to 1.213 ns (``res_ready``)
+     - -0.575 (``s_axi_wdata[17]``) to 0.381 ns (``res_ready``)
+   * - Power, typical corner (1.20 V, 25 °C), sign-off of 2b70fd7
      - 64.3 mW
      -
-   * - Static IR drop, worst rail
+   * - Static IR drop, worst rail, sign-off of 2b70fd7
      - 0.100% (1.20 mV on VSS) at typical
      -
 
@@ -82,7 +82,7 @@ The mean arrivals count from the driver that the constraints put on each clock p
 Pins
 ----
 
-``flow/floorplan.tcl`` gives each group of pins a side and a span on it. The west pins lie between the exponent macro and the north macro strip, the east pins clear of ``u_mem_operand``, and the north and south pins in the eastern corners beyond the macro strips. The pin placer then orders each group, so the order along a side is not the bit order. Signal pins are 0.2 um wide and reach 0.72 um into the die. The order below is that of the DEF of 2b70fd7. ``jericho_pke_pins.txt`` gives the order and positions of the layout that you receive.
+``flow/floorplan.tcl`` gives each group of pins a side and a span on it. ``u_mem_operand`` stands upright against the east edge at mid-height (y = 236.63 to 833.11 um) with its pins facing west. The result pins lie on the east edge below it, the west pins between the exponent macro and the north macro strip, and the north and south pins in the eastern corners beyond the macro strips. The pin placer then orders each group, so the order along a side is not the bit order, and it has put four AXI address pins at the far east end of the north side. Signal pins are 0.2 um wide and reach 0.72 um into the die. The order below is that of the DEF of b977ab6. ``jericho_pke_pins.txt`` gives the order and positions of the layout that you receive.
 
 .. list-table::
    :header-rows: 1
@@ -100,12 +100,12 @@ Pins
    * - East
      - ``res_data``, ``res_valid``, ``res_ready`` (34)
      - Metal3, 0.84 um
-     - y = 427.56 to 455.28 um, below ``u_mem_operand``
-     - South to north: ``res_data[0]``, ``res_valid``, ``res_ready``, ``res_data[9:3]``, ``res_data[31:30]``, ``res_data[2]``, ``res_data[29:20]``, ``res_data[1]``, ``res_data[19:10]``
+     - y = 188.16 to 215.88 um, below ``u_mem_operand``
+     - South to north: ``res_data[28]``, ``res_valid``, ``res_ready``, ``res_data[9:3]``, ``res_data[31:30]``, ``res_data[2]``, ``res_data[29]``, ``res_data[0]``, ``res_data[10:19]``, ``res_data[1]``, ``res_data[20:27]``
    * - North
      - ``s_axi_*``, ``irq`` (95)
      - Metal2, 0.96 um
-     - x = 1,263.36 to 1,352.64 um, and ``s_axi_araddr[0]`` alone at 1,685.76 um
+     - x = 1,263.36 to 1,349.76 um (91 pins), and ``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]`` at 1,682.88 to 1,685.76 um
      - West to east: ``s_axi_rdata[27:20]``, ``s_axi_rdata[1]``, ``s_axi_rdata[19:10]``, ``s_axi_rdata[0]``, ``s_axi_bvalid``, ``s_axi_bresp[1:0]``, ``s_axi_bready``, ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[7:2]``, ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr[7:2]``, ``irq``, ``s_axi_rdata[29]``, ``s_axi_rdata[2]``, ``s_axi_rdata[30:31]``, ``s_axi_rdata[3:9]``, ``s_axi_rready``, ``s_axi_rresp[0:1]``, ``s_axi_rvalid``, ``s_axi_wdata[0]``, ``s_axi_wdata[10:19]``, ``s_axi_wdata[1]``, ``s_axi_wdata[20:29]``, ``s_axi_wdata[2]``, ``s_axi_wdata[30:31]``, ``s_axi_wdata[3:9]``, ``s_axi_wready``, ``s_axi_wvalid``, ``s_axi_rdata[28]``, ``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``
    * - South
      - ``core_clk``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` (22)
@@ -166,18 +166,18 @@ Neighbours and constraints
 
 The AXI4-Lite port has no byte strobes, so the interconnect must issue full-word writes only. The host bridge must not use a result beat until STATUS reports the job done without FAULT or ERROR, because a job that faults during the result stream returns zero beats from the fault on.
 
-Each budget counts from the clock at the block's registers, which assumes that your clock tree delivers the neighbour's clock at the block's mean insertion delay. The delivered constraints hold every budget as a plain number at the slow corner. A -max figure is the budget plus the late arrival, with OCV, at the register nearest the mean, and a -min figure uses the early arrival. Input delays add the arrival and output delays subtract it, so the 0 ns hold budget of an output becomes -1.878 ns on ``core_clk``. Each line keeps its budget in a trailing comment, and the comment above the budgets lists the arrivals at both corners. At the fast corner the clocks arrive about 1.15 ns earlier. To time the block there, take the difference between the slow and the fast arrival of that comment (late for -max, early for -min) off every input delay and add it to every output delay.
+Each budget counts from the clock at the block's registers, which assumes that your clock tree delivers the neighbour's clock at the block's mean insertion delay. The delivered constraints hold every budget as a plain number at the slow corner. A -max figure is the budget plus the late arrival, with OCV, at the register nearest the mean, and a -min figure uses the early arrival. Input delays add the arrival and output delays subtract it, so the 0 ns hold budget of an output becomes -1.847 ns on ``core_clk``. Each line keeps its budget in a trailing comment, and the comment above the budgets lists the arrivals at both corners. At the fast corner the clocks arrive about 1.1 ns earlier. To time the block there, take the difference between the slow and the fast arrival of that comment (late for -max, early for -min) off every input delay and add it to every output delay.
 
-On the layout of 2b70fd7 the delivered constraints gave the same slack at every port as the repository's constraints, which sign-off reads, to within 1 ps at the slow corner in both modes. The worst slacks were -0.091 ns setup and +0.115 ns hold in func. This comparison was run once in OpenSTA and is not part of ``make``. The shift constraints use the func arrivals, since the clock trees are the same in both modes and sign-off measured the same mean arrival in each.
+On the layout of b977ab6 the delivered constraints gave the same slack at every port as the repository's constraints, which sign-off reads, to within 1 ps at the slow corner in both modes. The worst port slacks in func were +0.265 ns setup (``res_ready``) and +0.183 ns hold (``scan_in[6]``). This comparison was run once in OpenROAD on the parasitics of ``jericho_pke_slow.spef`` and is not part of ``make``. Sign-off extracts its own parasitics, so its slacks at the ports can differ from these. The shift constraints use the func arrivals, since the clock trees are the same in both modes, and the repository's shift constraints picked the same reference registers as the func ones.
 
 Timing models
 -------------
 
 The Liberty models describe the func mode: ``test_mode`` and ``scan_en`` are held at 0 by case analysis, so the models contain neither the scan paths nor the reset bypass, and there is no model of the shift mode. They are written from the functional constraints without ``set_driving_cell``, so that the top level's own drivers are not counted twice, and they do not depend on the port budgets.
 
-Their arcs count from the clock pins, so they contain the block's clock insertion delay. Each clock pin carries a minimum and a maximum clock tree path (table above). The minimum on ``core_clk`` is the clock pin of ``u_mem_operand``, and the registers start at about 1.6 ns at the slow corner. An input must be held after the clock edge at the pin for up to 1.509 ns at the slow corner and 0.672 ns at the fast corner, which your clock and hold repair must meet.
+Their arcs count from the clock pins, so they contain the block's clock insertion delay. Each clock pin carries a minimum and a maximum clock tree path (table above). The minimum on ``core_clk`` is the clock pin of ``u_mem_product_a``, and the registers start at about 1.6 ns at the slow corner. An input must be held after the clock edge at the pin for up to 1.393 ns at the slow corner and 0.620 ns at the fast corner, which your clock and hold repair must meet.
 
-The models carry no power tables. The block draws 64.3 mW at the typical corner in the func mode, with the activity of the testbench's workload run (two 1024-bit exponentiations) at 133 MHz: 47.0 mW internal, 17.3 mW switching and 0.01 mW leakage, of which the clock network takes 19.0 mW. Glitch power is not included, because the activity comes from a run without cell delays.
+The models carry no power tables. In the sign-off run of 2b70fd7 the block drew 64.3 mW at the typical corner in the func mode, with the activity of the testbench's workload run (two 1024-bit exponentiations) at 133 MHz: 47.0 mW internal, 17.3 mW switching and 0.01 mW leakage, of which the clock network took 19.0 mW. Glitch power is not included, because the activity comes from a run without cell delays.
 
 Power
 -----
@@ -205,14 +205,14 @@ The supply pins VDD and VSS are straps on TopMetal1 that run from the south to t
 
 Strap the block with TopMetal2 lines running east to west (the kit's direction for TopMetal2), and join each line to every TopMetal1 strap of its rail that it crosses with TopVia2. Keep 5.0 um between TopMetal2 lines wherever one of them is wider than 5.0 um and they run side by side for more than 50 um (TM2.bR, section 5.25 of the SG13G2 layout rules). Over the block every strap runs side by side with its neighbours for the full 1,696 um, so this spacing binds between all wide straps and their neighbours, rings included. The kit's KLayout deck checks TM2.bR only with its recommended rules enabled.
 
-The block's static IR drop is 0.100% (1.20 mV on VSS, 0.91 mV on VDD) at 64.3 mW. Sign-off computed it with each rail held at its ideal level on all 33 of its TopMetal1 straps, so your grid must reach every strap, and any drop along the TopMetal1 straps between your TopMetal2 lines counts in the top level's share. Of the chip's 3% budget per rail the block uses 0.1%, which leaves 2.9% for the chip grid down to the block's straps.
+In the sign-off run of 2b70fd7 the block's static IR drop was 0.100% (1.20 mV on VSS, 0.91 mV on VDD) at 64.3 mW. Sign-off computes it with each rail held at its ideal level on all 33 of its TopMetal1 straps, so your grid must reach every strap, and any drop along the TopMetal1 straps between your TopMetal2 lines counts in the top level's share. Of the chip's 3% budget per rail the block used 0.1% on that layout, which leaves 2.9% for the chip grid down to the block's straps.
 
 Test
 ----
 
 In functional operation the test controller holds ``test_mode`` and ``scan_en`` at 0. For scan it sets ``test_mode`` to 1 for the whole test. That bypasses both reset synchronisers, so the tester drives ``core_rst_n`` and ``cfg_rst_n`` directly and holds them high during shift, and it lets ``scan_out`` follow the chains. ``scan_en`` is 1 to shift and 0 to capture. Both clock pins then run at 25 MHz (40 ns), and the shift constraints give ``scan_in``, ``scan_en``, ``test_mode`` and ``scan_out`` 16 ns of the period outside the block. ``scan_out`` is 0 whenever ``test_mode`` is 0.
 
-Scan is full, with eight chains. Each runs on one clock, and the longest needs 711 shift cycles. The table gives the chains of 2b70fd7, and ``jericho_pke_scan_chains.txt`` lists every flop in order.
+Scan is full, with eight chains. Each runs on one clock, and the longest needs 712 shift cycles. The table gives the chains of b977ab6, and ``jericho_pke_scan_chains.txt`` lists every flop in order.
 
 .. list-table::
    :header-rows: 1
@@ -226,39 +226,39 @@ Scan is full, with eight chains. Each runs on one clock, and the longest needs 7
      - ``cfg_clk``
      - 159
      - ``u_cfg_reset_sync.first_stage``
-     - ``u_regs.write_word[4]``
+     - ``u_regs.write_value[16]``
    * - 1
      - ``core_clk``
      - 710
-     - ``u_product_a_port.macro_write``
-     - ``u_modulus_port.macro_enable``
+     - ``u_product_a_port.capture_word[27]``
+     - ``u_modulus_port.macro_address[6]``
    * - 2
      - ``core_clk``
      - 710
-     - ``u_product_a_port.macro_write_data[43]``
-     - ``u_modulus_port.capture_word[42]``
+     - ``u_product_a_port.macro_write_data[41]``
+     - ``u_modulus_port.capture_word[40]``
    * - 3
      - ``core_clk``
      - 710
-     - ``u_product_b_port.capture_word[23]``
-     - ``u_ladder_port.macro_write_data[20]``
+     - ``u_product_b_port.macro_write_data[16]``
+     - ``u_ladder_port.capture_word[7]``
    * - 4
      - ``core_clk``
      - 710
-     - ``u_tail.write_data[10]``
-     - ``u_ladder_port.macro_write_data[31]``
+     - ``u_product_b_port.capture_word[31]``
+     - ``u_ladder_port.macro_write_data[36]``
    * - 5
      - ``core_clk``
-     - 711
-     - ``u_product_b_port.macro_write_data[43]``
-     - ``u_sequencer.final_multiply[13]``
+     - 710
+     - ``u_product_b_port.macro_write_data[44]``
+     - ``u_sequencer.pass_index[3]``
    * - 6
      - ``core_clk``
-     - 710
-     - ``u_tail.subtract_n_residue[6]``
-     - ``u_sequencer.done_count[0]``
+     - 712
+     - ``u_result_out.fifo_data[6]``
+     - ``u_sequencer.fault_count[1]``
    * - 7
      - ``core_clk``
-     - 711
-     - ``g_element[2].u_element.input_carry_register[7]``
-     - ``u_sequencer.cycle_counter[25]``
+     - 710
+     - ``u_result_out.fifo_data[135]``
+     - ``u_sequencer.cycle_counter[31]``
