@@ -306,3 +306,93 @@ A trial stage on the routed database of 2b70fd7 extracted a copy of the database
      - 158 in round 1, 0 in round 2
 
 Hold read +0.050 ns before the second round's repair and +0.052 ns after its routing, and the router changed no clock net in that round. The trial did not enter the flow, for two faults. The router did not join the trunk buffers to the trunk wires that were kept, which left 25 clock nets open, and neither ``design_is_routed`` nor the router's violation count showed it. The slew misses sit on nets that ``route.odb`` had already routed 3 to 12 times their bounding box (2,696 um of wire for 232 um), which a full reroute replaces. What a next trial needs: the trunk registers buffered in the tree stage, so that no round touches a clock net, and the wires of detoured nets and of nets over a limit taken out at the start of each round.
+
+Routed layout of the upright floorplan
+--------------------------------------
+
+The floorplan of b401fe4 (``runs/floorplan.rst``) was routed with the stage scripts of that commit, at 8 threads. Detailed routing took 1,814 s and ended with 0 violations after one antenna round. The eco stage ran its two full-reroute rounds in 4,512 s. Both layouts come from the same netlist, and the figures are the flow's own extraction at maximum RC (``eco_timing.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Flat operand macro (2b70fd7)
+     - Upright operand macro (b401fe4)
+   * - Setup at slow, routed, before repair
+     - -0.521 ns (TNS -3.541 ns)
+     - -0.103 ns (TNS -0.318 ns)
+   * - Slew, load and fanout misses, routed, before repair
+     - 107, 19 and 5
+     - 0, 6 and 3
+   * - Trunk registers buffered
+     - 28
+     - 35
+   * - Cells changed in rounds 1 and 2
+     - 395 and 92
+     - 123 and 13
+   * - Setup at slow after the eco stage
+     - -0.002 ns
+     - +0.342 ns
+   * - Hold at fast and slow after the eco stage
+     - +0.044 and +0.100 ns
+     - +0.040 and +0.047 ns
+   * - Slew, load and fanout misses after the eco stage
+     - 9, 4 and 2
+     - 0, 0 and 0
+   * - core_clk register arrivals at slow
+     - 1.791 to 2.094 ns
+     - 1.803 to 1.974 ns
+   * - Eco stage run time
+     - 5,364 s
+     - 4,512 s
+
+The six load misses before repair were SRAM outputs 4 to 16 fF over the 64 fF limit (``u_mem_product_b.u_macro/A_DOUT[46]`` 80 fF), on the product and exponent memories, and repair buffered them. The final stage, which reads the constraints afresh and extracts again, reports +0.147 ns setup at slow and +0.043 ns hold at fast, with 61.8% utilization.
+
+Sign-off of the upright floorplan
+---------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` ran on b977ab6 in a fresh clone with an empty HOME, with the stages up to the eco stage kept by content checksum from the scratch build above (same stage scripts). The final stage, the GDS, the own checks and ``signoff`` ran in the clone, 86 minutes in all, of which the DRC decks took 4,393 s. All own checks passed: carry loop +0.621 ns, clock-tree means 0 ps apart at slow and 5 ps at fast, utilization 61.8%, TopMetal2 empty, views.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4393 s
+   OPEN  electrical   17 of 19 items passed, 172 s
+           fail capacitance/func/slow_1p08V_125C: 3 pins over; worst u_mem_operand.u_macro/A_DOUT[30] 69.92 fF (at most 64), u_mem_exponent.u_macro/A_DOUT[15] 68.44 fF (at most 64)
+   FAIL  slack        30 of 31 items passed, 175 s
+           fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row jericho_pke:slack:setup/func/slow_1p08V_125C: remove the row
+   SIGNOFF FAIL jericho_pke (not signed off): 26 passed; failed: slack; open: electrical
+
+Setup closed, so the pending row for it failed. With the row removed, ``signoff run --only slack,electrical`` on the same layout passed slack (setup +0.148 ns, hold +0.052 ns) and left electrical open under its new row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``signoff``)
+     - 2b70fd7
+     - b977ab6
+   * - Worst setup slack
+     - -0.091 ns (28 endpoints)
+     - +0.148 ns
+   * - Worst hold slack
+     - +0.038 ns
+     - +0.052 ns
+   * - Slew misses at slow
+     - 15
+     - 0
+   * - Load misses at slow
+     - 5
+     - 3 (3.3 to 5.9 fF over)
+   * - Placed cells
+     - 46,302
+     - 40,673
+   * - Power at typical
+     - 64.3 mW
+     - 63.6 mW
+   * - Static IR drop
+     - 0.100%
+     - 0.063%
+   * - Wire length
+     - 2,347,263 um
+     - 2,223,802 um
+
+The three load misses are SRAM outputs whose capture registers the placer had put away from the pins (``runs/floorplan.rst``). The eco stage's own extraction read the worst of them at 62.6 fF, and the final stage's extraction of the same database read 69.9 fF, as sign-off did.

@@ -176,3 +176,43 @@ Every run that decided something is listed here, newest last. Timing is at the s
      - 0
      - 64.3% utilization
      - ``routing.rst``
+   * - Upright operand macro, shared tie cells, global route
+     - b401fe4
+     - global route
+     - -0.175
+     - -2.04
+     - +0.057
+     - 0
+     -
+     - 61.7% utilization
+     - ``floorplan.rst``
+   * - Upright operand macro, routed and repaired
+     - b401fe4
+     - eco stage, flow's extraction
+     - +0.342
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 61.8% utilization
+     - ``routing.rst``
+   * - Incremental eco trial
+     - eco database of 2b70fd7, stage not kept
+     - eco stage, flow's extraction
+     - +0.097
+     - 0
+     - +0.052
+     - 0
+     - 0 (25 trunk nets open)
+     -
+     - ``routing.rst``
+   * - Clean-clone sign-off
+     - b977ab6
+     - GDS, ``make signoff`` in both modes
+     - +0.148
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 61.8% utilization
+     - ``routing.rst``
