@@ -90,3 +90,75 @@ Both layouts were built from the same netlist (RTL 1f2f485) with the stage scrip
 The worst path at global route is now ``u_operand_port.capture_flip_bit[5]`` to ``u_operand_port.check_mismatch``, 26 cells of the read-check fold with 190 ps of clock skew against it. ``res_ready`` no longer appears among the five worst endpoints. The nets across ``u_mem_exponent`` rose from 16 to 45: they run north and south along the west edge and detour at most the macro's 119 um width.
 
 The upright floorplan is kept.
+
+Capture registers beside the SRAM pins (trial)
+-----------------------------------------------
+
+Sign-off of b977ab6 found three SRAM outputs over their 64 fF load limit at slow (``u_mem_operand.u_macro/A_DOUT[30]`` 69.9 fF). Each drives one capture register, and the placer had pulled these registers toward the logic that reads them: ``u_operand_port.capture_word[30]`` stood at y = 383 um for a pin at y = 631 um. The eco stage's own extraction read 62.6 fF on that net, under the limit, so its repair left it.
+
+The specification puts every capture register next to its macro's pins, because the read path leaves about 1.5 ns. A trial placement stage moved each register that is the only load of an SRAM output to just outside the macro's halo, facing its pin, after global placement and before repair, and legalization put it on the nearest free row. All 256 SRAM outputs have such a register.
+
+.. code-block:: text
+
+   Placed 256 capture registers beside their SRAM output pins
+
+Distance from each SRAM output pin to its load, in the placed database (Manhattan, pin to the register's origin, which includes the 20 um halo):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Placer's choice (b977ab6)
+     - Beside the pins
+   * - Mean distance
+     - 129.2 um
+     - 28.9 um
+   * - Worst distance
+     - 322.8 um
+     - 58.6 um
+   * - Outputs over 100 um
+     - 128 of 256
+     - 0
+   * - Setup after placement, ideal clocks
+     - +0.011 ns
+     - -0.003 ns
+   * - Setup after the clock tree
+     - -0.159 ns
+     - +0.036 ns
+   * - Setup at global route, after repair
+     - -0.175 ns (TNS -2.04 ns)
+     - -0.236 ns (TNS -1.02 ns)
+   * - Hold at global route, fast
+     - +0.057 ns
+     - +0.048 ns
+   * - Global route overflow, wire length
+     - 0, 3,000,852 um
+     - 0, 3,025,209 um
+
+The worst path at global route is still the operand port's read-check fold to ``u_operand_port.check_mismatch``, now 60 ps worse, since the 48 captured bits are spread along the 596 um face of the upright macro. ``check_floorplan`` passed, with no cell inside a halo.
+
+The trial was routed (1,626 s, 0 violations) and repaired by the eco stage of b977ab6. Every SRAM output stayed under its load limit. The eco stage's second round, however, found hold at -0.007 ns before its repair, since the first round had routed the clock nets anew, and its last antenna round put diodes on the net that ``fanout18755`` drives after repair had run, which took that net's slew past 1 ns. ``signoff run --only slack,electrical,clocks`` on the final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``signoff``)
+     - b977ab6
+     - Trial
+   * - Load misses at slow
+     - 3 (worst 69.9 fF of 64)
+     - 0
+   * - Slew misses at slow
+     - 0
+     - 12 pins on one net (``fanout18754/A`` 1.243 ns of 1)
+   * - Worst setup slack
+     - +0.148 ns
+     - -0.311 ns (``u_tail.write_data[19]`` to ``u_tail.subtract_mismatch``, 1 endpoint)
+   * - Worst hold slack
+     - +0.052 ns
+     - +0.051 ns
+   * - Clocks check
+     - pass
+     - pass
+
+The change cures the load misses at their cause, but with the present eco stage it trades them for a slow net and a setup miss, so it did not enter the flow. It needs an eco stage that repairs after its last antenna round, or counts the diodes before it, and that keeps the clock nets' wires.

@@ -216,3 +216,13 @@ Every run that decided something is listed here, newest last. Timing is at the s
      - 0
      - 61.8% utilization
      - ``routing.rst``
+   * - Capture registers beside the SRAM pins (trial)
+     - b977ab6 with a trial placement stage, not kept
+     - final database, ``signoff`` slack, electrical and clocks only
+     - -0.311
+     - -0.311
+     - +0.051
+     - 0
+     - 0
+     - 61.8% utilization
+     - ``floorplan.rst``

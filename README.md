@@ -76,7 +76,7 @@ RTL freeze is declared at 1f2f485. The outline is fixed at a core of 1,675.68 x 
 The operand memory stands upright against the east edge since b401fe4, which took the nets across it from 160 to 0 and setup at sign-off from -0.091 to +0.148 ns (`runs/floorplan.rst`). Tie cells are shared by up to eight pins, which took them from 5,985 to 1,113.
 
 Open (rows of `signoff/pending`, with their figures):
-- Three SRAM outputs over their 64 fF load limit at slow on the layout of b977ab6 (`u_mem_operand` `A_DOUT[30]` 69.9 fF, `u_mem_exponent` `A_DOUT[15]` 68.4 fF, `u_mem_operand` `A_DOUT[21]` 67.3 fF). Each drives one capture register that placement had put up to 250 um from its pin, and the eco stage's own extraction read 62.6 fF on the worst of them.
+- Three SRAM outputs over their 64 fF load limit at slow on the layout of b977ab6 (`u_mem_operand` `A_DOUT[30]` 69.9 fF, `u_mem_exponent` `A_DOUT[15]` 68.4 fF, `u_mem_operand` `A_DOUT[21]` 67.3 fF). Each drives one capture register that placement had put up to 250 um from its pin, and the eco stage's own extraction read 62.6 fF on the worst of them. A trial placement that puts every capture register beside its pin (mean distance 129 to 29 um, worst 323 to 59 um) cleared the load misses, but the present eco stage then left a slow net and a setup miss (-0.311 ns), so it did not enter the flow (`runs/floorplan.rst`).
 
 Known weak points:
 - Every eco round takes out all wires, the clock nets' too, and routes again. Extraction rewrites the wires that end on off-track SRAM pins, and the router then misreads them (DRT-1010). A trial that extracts in a separate session and keeps unchanged wires held hold and the clock nets, but left 25 trunk nets open and did not enter the flow (`runs/routing.rst`).
