@@ -15,14 +15,27 @@ source $::env(PROJECT_DIR)/flow/eco_round.tcl
 set summary [open $flow_build/eco_timing.txt w]
 puts $summary "Repair on the routed layout, extracted parasitics at maximum RC"
 
-# Two rounds of repair, each routed again and extracted anew
+# The first round routes the design again, the later ones only what they change
 repair_round 1 $summary
-repair_round 2 $summary
+
+# Keep every register at its size from here on
+# A register of another size moves, and its clock net with it.
+set_dont_use [get_lib_cells {*/sg13g2_sdf* */sg13g2_df* */sg13g2_dlh* */sg13g2_dll*}]
+
+# ECO rounds until an extracted copy leaves nothing to repair, three at most
+# After a third round that repaired, one more copy is extracted for the
+# figures.
+set clean 0
+for {set round 2} {$round <= 4 && !$clean} {incr round} {
+  set clean [repair_incremental $round $summary]
+}
+if {!$clean} {
+  extract_copy $flow_build/eco_after.spef
+}
 
 write_db $flow_build/eco.odb
 
-# Report timing after repair
-extract_routed $flow_build/eco_after.spef
+# Report timing after repair, on the last extracted copy
 report_clock_arrivals $summary
 write_timing_figures $summary "after"
 close $summary

@@ -1,22 +1,31 @@
 # Jericho-PKE repair rounds on the routed layout
 #
-# One round extracts the routed wires, routes the design globally again,
-# repairs slew, load, setup and hold, legalizes the new and resized cells
-# and routes the design in detail again. The first round of the eco stage
-# also buffers the registers hung on clock trunk nets.
+# The first round extracts the routed wires, routes the design globally
+# again, buffers the registers hung on clock trunk nets, repairs slew, load,
+# setup and hold, legalizes the new and resized cells and routes the design
+# in detail again. Repair times the nets that it leaves alone with the
+# extracted parasitics and the nets that it makes or changes with
+# global-route estimates. Without fresh global routes it took wire-load
+# models for those (EST-0027), which carry no wire in this kit, and its
+# buffers came out too weak once routed (42 slew and 3 load misses at
+# sign-off).
 #
-# Repair times the nets that it leaves alone with the extracted parasitics
-# and the nets that it makes or changes with global-route estimates. Without
-# fresh global routes it took wire-load models for those (EST-0027), which
-# carry no wire in this kit, and its buffers came out too weak once routed
-# (42 slew and 3 load misses at sign-off). A second round, on the
-# parasitics extracted after the first, mends what the estimates missed.
+# Each later round is an ECO: it extracts a copy, repairs what that copy
+# still misses with the clock nets held, legalizes only the new and resized
+# cells and routes only the nets whose pins changed or moved. Routing the
+# whole design again in a last round moved setup at slow from +0.333 to
+# -0.043 ns and left the antenna diodes of its last routing unrepaired
+# (9 slew misses), on the trial that placed capture registers beside the
+# SRAM pins.
 
 # A net's pins, sorted
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
   }
   return [lsort $pins]
 }
@@ -121,7 +130,7 @@ proc route_again {violations_file antennas_file} {
   return $rounds
 }
 
-# One round of repair on extracted parasitics, ending routed
+# The first round of repair on extracted parasitics, ending routed
 proc repair_round {round summary} {
   global flow_build
   set block [ord::get_db_block]
@@ -140,7 +149,7 @@ proc repair_round {round summary} {
 
   # Read extracted parasitics
   set spef $flow_build/eco_round${round}_before.spef
-  extract_routed $spef
+  extract_copy $spef
   write_timing_figures $summary "round $round, before"
   report_checks -path_delay max -corner slow -group_path_count 10 -format end
   report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -204,4 +213,146 @@ proc repair_round {round summary} {
   puts $summary "round $round: trunk registers buffered $trunk_registers, cells changed $changed_cells, nets changed [dict size $changed_nets]"
   puts $summary "round $round: router violations [detailed_route_num_drvs], antenna repair rounds $antenna_rounds"
   flush $summary
+}
+
+# Tell whether the loaded parasitics leave nothing to repair
+# The margins keep a few picoseconds for the difference between this
+# timer's figures and sign-off's (1 ps on the layout of b977ab6).
+proc timing_clean {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  utl::redirectStringEnd
+  return [expr {[sta::worst_slack -max -corner slow] >= 0.02
+    && [sta::worst_slack -min -corner fast] >= 0.02
+    && [sta::worst_slack -min -corner slow] >= 0.02
+    && [sta::max_slew_violation_count] == 0
+    && [sta::max_capacitance_violation_count] == 0
+    && [sta::max_fanout_violation_count] == 0}]
+}
+
+# One ECO round on the parasitics of an extracted copy, ending routed
+# Returns 1 if the copy left nothing to repair, and the round then changes
+# nothing.
+proc repair_incremental {round summary} {
+  global flow_build
+  set block [ord::get_db_block]
+
+  set spef $flow_build/eco_round${round}_before.spef
+  extract_copy $spef
+  write_timing_figures $summary "round $round, before"
+  if {[timing_clean]} {
+    puts $summary "round $round: nothing left to repair"
+    flush $summary
+    return 1
+  }
+  report_checks -path_delay max -corner slow -group_path_count 10 -format end
+  report_checks -path_delay min -corner fast -group_path_count 10 -format end
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+  # Note each cell's master and place, and each net's pins
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set pins_before [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set pins_before [$net getName] [net_pins $net]
+    }
+  }
+
+  # Estimate the nets that repair makes or changes from their placement
+  # The guides kept in the database miss the pins of cells added since they
+  # were made (RSZ-0074). The extracted parasitics stand for every other net.
+  remove_fillers
+  estimate_parasitics -placement
+  read_spef $spef
+
+  # Repair with the clock nets held
+  # Hold repair reads the arrivals of the routed tree, which stay true only
+  # while no clock net changes.
+  set clock_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend clock_nets $net
+      $net setDoNotTouch 1
+    }
+  }
+  repair_design -slew_margin 15 -cap_margin 15
+  repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap,buffer" -verbose
+  repair_timing -hold -hold_margin 0.05 -setup_margin 0.0 -verbose
+  foreach net $clock_nets {
+    $net setDoNotTouch 0
+  }
+
+  # Legalize the new and resized cells only
+  set statuses [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      dict set statuses $name [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {name status} $statuses {
+    [$block findInst $name] setPlacementStatus $status
+  }
+  check_placement -verbose
+
+  # Find the new, resized and moved cells and the nets whose pins changed
+  set changed_cells 0
+  set changed_nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed_nets [$net getName] 1
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      dict set changed_nets $name 1
+    }
+  }
+
+  # Take out the changed nets' wires and route them globally
+  # The global router takes up only the nets without a detailed wire.
+  set clock_changed 0
+  foreach name [dict keys $changed_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+      incr clock_changed
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "Round $round changed $changed_cells cells and [dict size $changed_nets] nets, $clock_changed of them clock nets"
+  grt::clear
+  set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4-Metal5 0.15
+  global_route -congestion_iterations 30 -congestion_report_file $flow_build/eco_round${round}_congestion.rpt
+
+  set antenna_rounds [route_again $flow_build/eco_round${round}_violations.rpt $flow_build/eco_round${round}_antennas.rpt]
+  puts $summary "round $round: cells changed $changed_cells, nets changed [dict size $changed_nets], clock nets changed $clock_changed"
+  puts $summary "round $round: router violations [detailed_route_num_drvs], antenna repair rounds $antenna_rounds"
+  flush $summary
+  return 0
 }

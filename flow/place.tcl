@@ -76,6 +76,48 @@ proc share_tie_cells {master_name square max_loads} {
 share_tie_cells sg13g2_tiehi 40.0 8
 share_tie_cells sg13g2_tielo 40.0 8
 
+# Put each SRAM output's capture register beside its pin
+# The read path leaves about 1.5 ns, and the SRAM outputs may drive 64 fF
+# at most. The placer pulls capture registers toward the logic that reads
+# them, which left some 250 um of wire on an output. Each register that is
+# the only load of an output goes just outside the halo, facing its pin,
+# and legalization puts it on the nearest free row.
+set dbu [$block getDefUnits]
+set reach [expr {round(22.0 * $dbu)}]
+set captured 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach load [$net getITerms] {
+      if {$load ne $iterm} {
+        lappend loads $load
+      }
+    }
+    if {[llength $loads] != 1 || [[lindex $loads 0] getMTerm] eq "NULL" || [[[lindex $loads 0] getMTerm] getName] ne "D"} continue
+    set register [[lindex $loads 0] getInst]
+    if {![$register isPlaced] || [$register isFixed]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} continue
+    set distances [list \
+      west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] \
+      south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
+    switch [lindex [lsort -stride 2 -index 1 -integer $distances] 0] {
+      west {set x [expr {[$box xMin] - $reach - [[$register getMaster] getWidth]}]}
+      east {set x [expr {[$box xMax] + $reach}]}
+      south {set y [expr {[$box yMin] - $reach - [[$register getMaster] getHeight]}]}
+      north {set y [expr {[$box yMax] + $reach}]}
+    }
+    $register setLocation $x $y
+    incr captured
+  }
+}
+puts "Placed $captured capture registers beside their SRAM output pins"
+
 # Stitch the scan chains by location
 stitch_scan_chains 8 30.0
 
