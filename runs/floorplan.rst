@@ -162,3 +162,5 @@ The trial was routed (1,626 s, 0 violations) and repaired by the eco stage of b9
      - pass
 
 The change cures the load misses at their cause, but with the present eco stage it trades them for a slow net and a setup miss, so it did not enter the flow. It needs an eco stage that repairs after its last antenna round, or counts the diodes before it, and that keeps the clock nets' wires.
+
+The placement entered the flow at 382abe6, together with the eco stage's ECO rounds (``runs/routing.rst``), which repair after the last antenna round and keep the clock nets' wires. On the final database of that commit ``signoff run --only slack,electrical`` found no load, slew or fanout miss, setup +0.167 ns and hold +0.058 ns.

@@ -396,3 +396,49 @@ Setup closed, so the pending row for it failed. With the row removed, ``signoff 
      - 2,223,802 um
 
 The three load misses are SRAM outputs whose capture registers the placer had put away from the pins (``runs/floorplan.rst``). The eco stage's own extraction read the worst of them at 62.6 fF, and the final stage's extraction of the same database read 69.9 fF, as sign-off did.
+
+ECO rounds
+----------
+
+The trial that put the capture registers beside the SRAM pins (``runs/floorplan.rst``) showed what the full-reroute rounds cost. Its second round read setup +0.333 ns and hold -0.007 ns, repaired 8 cells, and then routed the whole design again: the antenna diodes of that last routing took one net past the slew limit, and the final stage read setup -0.311 ns where the eco stage, extracting in its own session, had read -0.043 ns. Each eco extraction that followed a detailed route in the same session read the layout lighter than the final stage, which reads the database afresh: 0.195 ns of setup on b977ab6 (+0.342 against +0.147 ns) and 0.268 ns on the trial.
+
+The eco stage of 382abe6 changes three things:
+
+- Every extraction runs on a copy of the database in an OpenROAD session of its own (``extract_copy`` in ``flow/extract.tcl``), as the final stage's does. The wires of the routing session are never rewritten by the extractor, so the router reads them back without DRT-1010.
+- The first round stays a full reroute, since it buffers the trunk registers, whose buffers the router does not join to kept trunk wires.
+- Every later round is an ECO: it repairs with the clock nets held (``setDoNotTouch``) and with registers barred from resizing, locks every unchanged cell while ``detailed_placement`` legalizes the new and resized ones, takes out the wires of only the nets whose pins changed or moved, routes those globally and in detail, and repairs antennas on them. Rounds go on until an extracted copy has setup and hold of at least 20 ps and no slew, load or fanout miss, three ECO rounds at most.
+
+Both runs below start from the same routed database, the capture placement of 382abe6 (the trial's ``route.odb``, whose stage inputs equal those of 382abe6), at 8 threads. Figures are the eco stage's own (``eco_timing.txt``) and the final stage's (``final_timing.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Full-reroute rounds (b977ab6)
+     - ECO rounds (382abe6)
+   * - Round 1, before repair
+     - setup +0.027 ns, hold +0.018 ns, 9 slew misses
+     - the same
+   * - Round 1
+     - 36 trunk registers, 170 cells changed, 2 antenna rounds
+     - the same
+   * - Round 2, before repair
+     - setup +0.333 ns, hold -0.007 ns (in-session extraction)
+     - setup +0.163 ns, hold -0.017 ns at fast and -0.033 ns at slow
+   * - Round 2
+     - 8 cells changed, every net routed again, 1 antenna round
+     - 19 cells and 37 nets changed, 0 clock nets, 0 router violations, no antenna round
+   * - Round 3, before repair
+     - none
+     - setup +0.166 ns, hold +0.052 ns, no miss: nothing to repair
+   * - Eco stage, after
+     - setup -0.043 ns, hold +0.044 ns, 9 slew misses
+     - setup +0.166 ns, hold +0.052 ns, no miss
+   * - Final stage
+     - setup -0.311 ns, hold +0.042 ns
+     - setup +0.166 ns, hold +0.052 ns
+   * - Eco stage run time
+     - 3,791 s
+     - 3,119 s
+
+The eco stage and the final stage now read the same figures. ``signoff run --only slack,electrical`` on the final database of 382abe6 passed both: setup +0.167 ns, hold +0.058 ns, no slew, load or fanout miss. Its electrical check failed only on the pending row that listed the three load misses of b977ab6, which had nothing left under it, and the row was removed (f89b05c).

@@ -226,3 +226,13 @@ Every run that decided something is listed here, newest last. Timing is at the s
      - 0
      - 61.8% utilization
      - ``floorplan.rst``
+   * - ECO rounds with the capture placement
+     - 382abe6, stages to routing kept from the trial by content checksum
+     - final database, ``signoff`` slack and electrical only
+     - +0.167
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 61.8% utilization
+     - ``routing.rst``
