@@ -3,7 +3,7 @@ Integrating Jericho-PKE
 
 Jericho-PKE is delivered as one hard block of 1,695.84 x 1,069.74 um with six SRAM macros inside. ``make views`` writes its views from the final layout in ``build/flow`` to ``build/views`` and checks them with ``make check_views``. The views never rebuild the layout, so build it with ``make gds`` first, and name the commit that built it with ``LAYOUT_COMMIT`` when it is not the checked-out one.
 
-The figures on this page come from the layout of b977ab6, on which ``u_mem_operand`` stands upright against the east edge. Its views were written by ``make views`` as part of ``make signoff`` in a clean checkout of that commit, and the power and IR-drop figures come from the same run (``runs/signoff.csv``).
+The figures on this page come from the layout of f89b05c, whose flow scripts are those of 382abe6. On it every register that captures an SRAM output is placed beside its pin, and the eco stage repairs in ECO rounds after its first full round. Its views were written by ``make views`` and passed ``check_views``. The power, IR-drop, DRC and LVS results come from a ``signoff run`` of the layout checks on the same layout. No ``make signoff`` has run on this layout, so ``runs/signoff.csv`` does not hold these figures.
 
 Views
 -----
@@ -16,7 +16,7 @@ Views
      - Checked against
    * - ``jericho_pke.gds``
      - The layout, streamed by KLayout with the kit's cell and SRAM layouts merged in
-     - Copied unchanged from the final layout, on which ``signoff`` found no DRC error and a clean LVS in the run of b977ab6
+     - Copied unchanged from the final layout, on which ``signoff`` found no DRC error and a clean LVS in its run of the layout checks on f89b05c
    * - ``jericho_pke.lef``
      - Abstract: outline, pins and obstructions on Metal1 to Metal5, supply pins on TopMetal1
      - ``check_views``: size equal to the die of the final DEF, pins equal to the netlist's ports plus VDD and VSS
@@ -28,7 +28,7 @@ Views
      - Nothing. ``signoff`` extracts afresh and uses 0.88 times nominal at the fast corner.
    * - ``jericho_pke.v``
      - Final netlist without fill cells
-     - ``signoff`` ran the testbench on it (``gatesim``) and found it equal to the synthesised netlist (``equiv``) in the run of b977ab6. ``check_views`` takes its ports as the reference for the other views.
+     - In the run of b977ab6 ``signoff`` ran the testbench on the final netlist (``gatesim``) and found it equal to the synthesised netlist (``equiv``). Neither check has run on the netlist of f89b05c. ``check_views`` takes its ports as the reference for the other views.
    * - ``jericho_pke_func.sdc``, ``jericho_pke_shift.sdc``
      - Block constraints of the two modes, with every port budget written as a number
      - ``check_views``: no file, command or variable from outside the file, read by OpenSTA with the netlist and the kit's slow Liberty without a warning, and ``check_setup`` clean
@@ -44,7 +44,7 @@ Views
 Figures of the layout
 ---------------------
 
-These figures change with the layout. After ``make views`` you find the arrivals in the port-budget comment of ``jericho_pke_func.sdc`` and the Liberty figures in ``build/views/work/check_views.log``. Power and IR drop come from the sign-off record.
+These figures change with the layout. After ``make views`` you find the arrivals in the port-budget comment of ``jericho_pke_func.sdc`` and the Liberty figures in ``build/views/work/check_views.log``. Power and IR drop come from the report of a sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -53,28 +53,28 @@ These figures change with the layout. After ``make views`` you find the arrivals
      - Slow
      - Fast
    * - Mean clock arrival at the registers, ``core_clk``
-     - 1.944 ns
-     - 0.819 ns
+     - 1.898 ns
+     - 0.796 ns
    * - Mean clock arrival at the registers, ``cfg_clk``
-     - 1.907 ns
-     - 0.829 ns
+     - 1.811 ns
+     - 0.789 ns
    * - Rising clock tree path in the Liberty, ``core_clk``
-     - 0.761 to 1.796 ns
-     - 0.339 to 0.797 ns
+     - 0.737 to 1.735 ns
+     - 0.331 to 0.761 ns
    * - Rising clock tree path in the Liberty, ``cfg_clk``
-     - 1.857 to 1.881 ns
-     - 0.805 to 0.823 ns
+     - 1.763 to 1.785 ns
+     - 0.767 to 0.782 ns
    * - Hold at the input pins
-     - 0.622 (``s_axi_araddr[3]``) to 1.393 ns (``s_axi_wdata[21]``)
-     - 0.350 (``s_axi_araddr[3]``) to 0.620 ns (``s_axi_wdata[17]``)
+     - 0.545 (``s_axi_araddr[2]``) to 1.302 ns (``s_axi_wdata[21]``)
+     - 0.308 (``s_axi_araddr[2]``) to 0.584 ns (``scan_in[6]``)
    * - Setup at the input pins
-     - -1.259 (``s_axi_wdata[21]``) to 1.213 ns (``res_ready``)
-     - -0.575 (``s_axi_wdata[17]``) to 0.381 ns (``res_ready``)
+     - -1.190 (``scan_in[6]``) to 1.373 ns (``s_axi_araddr[5]``)
+     - -0.545 (``scan_in[6]``) to 0.423 ns (``s_axi_araddr[5]``)
    * - Power, typical corner (1.20 V, 25 °C)
      - 63.6 mW
      -
    * - Static IR drop, worst rail
-     - 0.063% (0.76 mV on VDD) at typical
+     - 0.064% (0.77 mV on VDD) at typical
      -
 
 The mean arrivals count from the driver that the constraints put on each clock pin (``sg13g2_buf_4``), as sign-off does. The Liberty figures count from the pin itself.
@@ -82,7 +82,7 @@ The mean arrivals count from the driver that the constraints put on each clock p
 Pins
 ----
 
-``flow/floorplan.tcl`` gives each group of pins a side and a span on it. ``u_mem_operand`` stands upright against the east edge at mid-height (y = 236.63 to 833.11 um) with its pins facing west. The result pins lie on the east edge below it, the west pins between the exponent macro and the north macro strip, and the north and south pins in the eastern corners beyond the macro strips. The pin placer then orders each group, so the order along a side is not the bit order, and it has put four AXI address pins at the far east end of the north side. Signal pins are 0.2 um wide and reach 0.72 um into the die. The order below is that of the DEF of b977ab6. ``jericho_pke_pins.txt`` gives the order and positions of the layout that you receive.
+``flow/floorplan.tcl`` gives each group of pins a side and a span on it. ``u_mem_operand`` stands upright against the east edge at mid-height (y = 236.63 to 833.11 um) with its pins facing west. The result pins lie on the east edge below it, the west pins between the exponent macro and the north macro strip, and the north and south pins in the eastern corners beyond the macro strips. The pin placer then orders each group, so the order along a side is not the bit order, and it has put four AXI address pins at the far east end of the north side. Signal pins are 0.2 um wide and reach 0.72 um into the die. The order below is that of the DEF of f89b05c, in which no pin has moved from b977ab6. ``jericho_pke_pins.txt`` gives the order and positions of the layout that you receive.
 
 .. list-table::
    :header-rows: 1
@@ -166,18 +166,18 @@ Neighbours and constraints
 
 The AXI4-Lite port has no byte strobes, so the interconnect must issue full-word writes only. The host bridge must not use a result beat until STATUS reports the job done without FAULT or ERROR, because a job that faults during the result stream returns zero beats from the fault on.
 
-Each budget counts from the clock at the block's registers, which assumes that your clock tree delivers the neighbour's clock at the block's mean insertion delay. The delivered constraints hold every budget as a plain number at the slow corner. A -max figure is the budget plus the late arrival, with OCV, at the register nearest the mean, and a -min figure uses the early arrival. Input delays add the arrival and output delays subtract it, so the 0 ns hold budget of an output becomes -1.847 ns on ``core_clk``. Each line keeps its budget in a trailing comment, and the comment above the budgets lists the arrivals at both corners. At the fast corner the clocks arrive about 1.1 ns earlier. To time the block there, take the difference between the slow and the fast arrival of that comment (late for -max, early for -min) off every input delay and add it to every output delay.
+Each budget counts from the clock at the block's registers, which assumes that your clock tree delivers the neighbour's clock at the block's mean insertion delay. The delivered constraints hold every budget as a plain number at the slow corner. A -max figure is the budget plus the late arrival, with OCV, at the register nearest the mean, and a -min figure uses the early arrival. Input delays add the arrival and output delays subtract it, so the 0 ns hold budget of an output becomes -1.803 ns on ``core_clk``. Each line keeps its budget in a trailing comment, and the comment above the budgets lists the arrivals at both corners. At the fast corner the clocks arrive about 1.1 ns (``core_clk``) and 1.0 ns (``cfg_clk``) earlier. To time the block there, take the difference between the slow and the fast arrival of that comment (late for -max, early for -min) off every input delay and add it to every output delay.
 
-On the layout of b977ab6 the delivered constraints gave the same slack at every port as the repository's constraints, which sign-off reads, to within 1 ps at the slow corner in both modes. The worst port slacks in func were +0.265 ns setup (``res_ready``) and +0.183 ns hold (``scan_in[6]``). This comparison was run once in OpenROAD on the parasitics of ``jericho_pke_slow.spef`` and is not part of ``make``. Sign-off extracts its own parasitics, so its slacks at the ports can differ from these. The shift constraints use the func arrivals, since the clock trees are the same in both modes, and the repository's shift constraints picked the same reference registers as the func ones.
+On the layout of f89b05c the delivered constraints gave the same slack at every port as the repository's constraints, which sign-off reads, to within 1 ps at the slow corner in both modes. The worst port slacks in func were +0.198 ns setup (``res_ready``) and +0.181 ns hold (``scan_in[6]``). This comparison was run once in OpenROAD on the parasitics of ``jericho_pke_slow.spef`` and is not part of ``make``. Sign-off extracts its own parasitics, so its slacks at the ports can differ from these. The shift constraints use the func arrivals, since the clock trees are the same in both modes, and the repository's shift constraints picked the same reference registers as the func ones.
 
 Timing models
 -------------
 
 The Liberty models describe the func mode: ``test_mode`` and ``scan_en`` are held at 0 by case analysis, so the models contain neither the scan paths nor the reset bypass, and there is no model of the shift mode. They are written from the functional constraints without ``set_driving_cell``, so that the top level's own drivers are not counted twice, and they do not depend on the port budgets.
 
-Their arcs count from the clock pins, so they contain the block's clock insertion delay. Each clock pin carries a minimum and a maximum clock tree path (table above). The minimum on ``core_clk`` is the clock pin of ``u_mem_product_a``, and the registers start at about 1.6 ns at the slow corner. An input must be held after the clock edge at the pin for up to 1.393 ns at the slow corner and 0.620 ns at the fast corner, which your clock and hold repair must meet.
+Their arcs count from the clock pins, so they contain the block's clock insertion delay. Each clock pin carries a minimum and a maximum clock tree path (table above). The minimum on ``core_clk`` is the clock pin of ``u_mem_modulus``, and the registers start at about 1.56 ns at the slow corner. An input must be held after the clock edge at the pin for up to 1.302 ns at the slow corner and 0.584 ns at the fast corner, which your clock and hold repair must meet. The ``scan_in`` pins keep setup and hold arcs in these models, because each drives the scan data pin of a scan flop, whose checks do not depend on ``scan_en``.
 
-The models carry no power tables. In the sign-off run of b977ab6 the block drew 63.6 mW at the typical corner in the func mode, with the activity of the testbench's workload run (two 1024-bit exponentiations) at 133 MHz: 46.7 mW internal, 17.0 mW switching and 0.01 mW leakage, of which the clock network took 18.7 mW. Glitch power is not included, because the activity comes from a run without cell delays.
+The models carry no power tables. In the sign-off run of the layout checks on f89b05c the block drew 63.6 mW at the typical corner in the func mode, with the activity of the testbench's workload run (two 1024-bit exponentiations) at 133 MHz: 46.6 mW internal, 17.0 mW switching and 0.01 mW leakage, of which the clock network took 18.5 mW. Glitch power is not included, because the activity comes from a run without cell delays.
 
 Power
 -----
@@ -205,14 +205,14 @@ The supply pins VDD and VSS are straps on TopMetal1 that run from the south to t
 
 Strap the block with TopMetal2 lines running east to west (the kit's direction for TopMetal2), and join each line to every TopMetal1 strap of its rail that it crosses with TopVia2. Keep 5.0 um between TopMetal2 lines wherever one of them is wider than 5.0 um and they run side by side for more than 50 um (TM2.bR, section 5.25 of the SG13G2 layout rules). Over the block every strap runs side by side with its neighbours for the full 1,696 um, so this spacing binds between all wide straps and their neighbours, rings included. The kit's KLayout deck checks TM2.bR only with its recommended rules enabled.
 
-In the sign-off run of b977ab6 the block's static IR drop was 0.063% (0.76 mV on VDD, 0.72 mV on VSS) at 63.6 mW. Sign-off computes it with each rail held at its ideal level on all 33 of its TopMetal1 straps, so your grid must reach every strap, and any drop along the TopMetal1 straps between your TopMetal2 lines counts in the top level's share. Of the chip's 3% budget per rail the block uses 0.07%, which leaves 2.93% for the chip grid down to the block's straps.
+In the sign-off run of the layout checks on f89b05c the block's static IR drop was 0.064% (0.77 mV on VDD, 0.74 mV on VSS) at 63.6 mW. Sign-off computes it with each rail held at its ideal level on all 33 of its TopMetal1 straps, so your grid must reach every strap, and any drop along the TopMetal1 straps between your TopMetal2 lines counts in the top level's share. Of the chip's 3% budget per rail the block uses 0.07%, which leaves 2.93% for the chip grid down to the block's straps.
 
 Test
 ----
 
 In functional operation the test controller holds ``test_mode`` and ``scan_en`` at 0. For scan it sets ``test_mode`` to 1 for the whole test. That bypasses both reset synchronisers, so the tester drives ``core_rst_n`` and ``cfg_rst_n`` directly and holds them high during shift, and it lets ``scan_out`` follow the chains. ``scan_en`` is 1 to shift and 0 to capture. Both clock pins then run at 25 MHz (40 ns), and the shift constraints give ``scan_in``, ``scan_en``, ``test_mode`` and ``scan_out`` 16 ns of the period outside the block. ``scan_out`` is 0 whenever ``test_mode`` is 0.
 
-Scan is full, with eight chains. Each runs on one clock, and the longest needs 712 shift cycles. The table gives the chains of b977ab6, and ``jericho_pke_scan_chains.txt`` lists every flop in order.
+Scan is full, with eight chains. Each runs on one clock, and the longest needs 712 shift cycles. The table gives the chains of f89b05c, and ``jericho_pke_scan_chains.txt`` lists every flop in order.
 
 .. list-table::
    :header-rows: 1
@@ -230,22 +230,22 @@ Scan is full, with eight chains. Each runs on one clock, and the longest needs 7
    * - 1
      - ``core_clk``
      - 710
-     - ``u_product_a_port.capture_word[27]``
-     - ``u_modulus_port.macro_address[6]``
+     - ``u_product_a_port.capture_word[22]``
+     - ``u_modulus_port.capture_word[22]``
    * - 2
      - ``core_clk``
      - 710
      - ``u_product_a_port.macro_write_data[41]``
-     - ``u_modulus_port.capture_word[40]``
+     - ``u_modulus_port.capture_word[41]``
    * - 3
      - ``core_clk``
      - 710
-     - ``u_product_b_port.macro_write_data[16]``
-     - ``u_ladder_port.capture_word[7]``
+     - ``u_product_b_port.capture_word[14]``
+     - ``u_ladder_port.macro_write_data[19]``
    * - 4
      - ``core_clk``
      - 710
-     - ``u_product_b_port.capture_word[31]``
+     - ``u_product_b_port.macro_write_data[31]``
      - ``u_ladder_port.macro_write_data[36]``
    * - 5
      - ``core_clk``
