@@ -3,7 +3,7 @@ Integrating Jericho-PKE
 
 Jericho-PKE is delivered as one hard block of 1,695.84 x 1,069.74 um with six SRAM macros inside. ``make views`` writes its views from the final layout in ``build/flow`` to ``build/views`` and checks them with ``make check_views``. The views never rebuild the layout, so build it with ``make gds`` first, and name the commit that built it with ``LAYOUT_COMMIT`` when it is not the checked-out one.
 
-The figures on this page come from the layout of f89b05c, whose flow scripts are those of 382abe6. On it every register that captures an SRAM output is placed beside its pin, and the eco stage repairs in ECO rounds after its first full round. Its views were written by ``make views`` and passed ``check_views``. The power, IR-drop, DRC and LVS results come from a ``signoff run`` of the layout checks on the same layout. No ``make signoff`` has run on this layout, so ``runs/signoff.csv`` does not hold these figures.
+The figures on this page come from the layout of release 1.0 (f89b05c). On it every register that captures an SRAM output is placed beside its pin, and the eco stage repairs in ECO rounds after its first full round. Its views were written by ``make views`` as part of ``make signoff`` in a clean checkout of that commit, and the power, IR-drop, DRC and LVS results come from the same run (``runs/signoff.csv``).
 
 Views
 -----
@@ -16,7 +16,7 @@ Views
      - Checked against
    * - ``jericho_pke.gds``
      - The layout, streamed by KLayout with the kit's cell and SRAM layouts merged in
-     - Copied unchanged from the final layout, on which ``signoff`` found no DRC error and a clean LVS in its run of the layout checks on f89b05c
+     - Copied unchanged from the final layout, on which ``signoff`` found no DRC error and a clean LVS in the release run of f89b05c
    * - ``jericho_pke.lef``
      - Abstract: outline, pins and obstructions on Metal1 to Metal5, supply pins on TopMetal1
      - ``check_views``: size equal to the die of the final DEF, pins equal to the netlist's ports plus VDD and VSS
@@ -28,7 +28,7 @@ Views
      - Nothing. ``signoff`` extracts afresh and uses 0.88 times nominal at the fast corner.
    * - ``jericho_pke.v``
      - Final netlist without fill cells
-     - In the run of b977ab6 ``signoff`` ran the testbench on the final netlist (``gatesim``) and found it equal to the synthesised netlist (``equiv``). Neither check has run on the netlist of f89b05c. ``check_views`` takes its ports as the reference for the other views.
+     - In the release run ``signoff`` ran the testbench on it (``gatesim``) and found it equal to the synthesised netlist (``equiv``). ``check_views`` takes its ports as the reference for the other views.
    * - ``jericho_pke_func.sdc``, ``jericho_pke_shift.sdc``
      - Block constraints of the two modes, with every port budget written as a number
      - ``check_views``: no file, command or variable from outside the file, read by OpenSTA with the netlist and the kit's slow Liberty without a warning, and ``check_setup`` clean
@@ -177,7 +177,7 @@ The Liberty models describe the func mode: ``test_mode`` and ``scan_en`` are hel
 
 Their arcs count from the clock pins, so they contain the block's clock insertion delay. Each clock pin carries a minimum and a maximum clock tree path (table above). The minimum on ``core_clk`` is the clock pin of ``u_mem_modulus``, and the registers start at about 1.56 ns at the slow corner. An input must be held after the clock edge at the pin for up to 1.302 ns at the slow corner and 0.584 ns at the fast corner, which your clock and hold repair must meet. The ``scan_in`` pins keep setup and hold arcs in these models, because each drives the scan data pin of a scan flop, whose checks do not depend on ``scan_en``.
 
-The models carry no power tables. In the sign-off run of the layout checks on f89b05c the block drew 63.6 mW at the typical corner in the func mode, with the activity of the testbench's workload run (two 1024-bit exponentiations) at 133 MHz: 46.6 mW internal, 17.0 mW switching and 0.01 mW leakage, of which the clock network took 18.5 mW. Glitch power is not included, because the activity comes from a run without cell delays.
+The models carry no power tables. In the release run of f89b05c the block drew 63.6 mW at the typical corner in the func mode, with the activity of the testbench's workload run (two 1024-bit exponentiations) at 133 MHz: 46.6 mW internal, 17.0 mW switching and 0.01 mW leakage, of which the clock network took 18.5 mW. Glitch power is not included, because the activity comes from a run without cell delays.
 
 Power
 -----
@@ -205,7 +205,7 @@ The supply pins VDD and VSS are straps on TopMetal1 that run from the south to t
 
 Strap the block with TopMetal2 lines running east to west (the kit's direction for TopMetal2), and join each line to every TopMetal1 strap of its rail that it crosses with TopVia2. Keep 5.0 um between TopMetal2 lines wherever one of them is wider than 5.0 um and they run side by side for more than 50 um (TM2.bR, section 5.25 of the SG13G2 layout rules). Over the block every strap runs side by side with its neighbours for the full 1,696 um, so this spacing binds between all wide straps and their neighbours, rings included. The kit's KLayout deck checks TM2.bR only with its recommended rules enabled.
 
-In the sign-off run of the layout checks on f89b05c the block's static IR drop was 0.064% (0.77 mV on VDD, 0.74 mV on VSS) at 63.6 mW. Sign-off computes it with each rail held at its ideal level on all 33 of its TopMetal1 straps, so your grid must reach every strap, and any drop along the TopMetal1 straps between your TopMetal2 lines counts in the top level's share. Of the chip's 3% budget per rail the block uses 0.07%, which leaves 2.93% for the chip grid down to the block's straps.
+In the release run of f89b05c the block's static IR drop was 0.064% (0.77 mV on VDD, 0.74 mV on VSS) at 63.6 mW. Sign-off computes it with each rail held at its ideal level on all 33 of its TopMetal1 straps, so your grid must reach every strap, and any drop along the TopMetal1 straps between your TopMetal2 lines counts in the top level's share. Of the chip's 3% budget per rail the block uses 0.07%, which leaves 2.93% for the chip grid down to the block's straps.
 
 Test
 ----

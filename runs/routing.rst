@@ -442,3 +442,44 @@ Both runs below start from the same routed database, the capture placement of 38
      - 3,119 s
 
 The eco stage and the final stage now read the same figures. ``signoff run --only slack,electrical`` on the final database of 382abe6 passed both: setup +0.167 ns, hold +0.058 ns, no slew, load or fanout miss. Its electrical check failed only on the pending row that listed the three load misses of b977ab6, which had nothing left under it, and the row was removed (f89b05c).
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` ran in a fresh clone with an empty build folder and an empty HOME. The clone was made at 382abe6 and moved on to f89b05c, which only empties ``signoff/pending``, while the eco stage ran. Every stage was built in the clone, and its final DEF and netlist equal those of the build above byte for byte. Stage times: synthesis 190 s, placement 289 s, clock trees 223 s, global route 205 s, detailed route 1,808 s, eco stage 2,836 s, final stage 98 s. All own checks passed, and ``signoff`` passed every check in 2 h 51 min from the start of the run, the DRC decks taking 4,018 s.
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 110 s
+   PASS  slack        30 of 30 items passed, 115 s
+   PASS  drc          3 of 3 items passed, 4018 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS jericho_pke: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``signoff``)
+     - b977ab6
+     - f89b05c
+   * - Worst setup slack
+     - +0.148 ns
+     - +0.167 ns
+   * - Worst hold slack
+     - +0.052 ns
+     - +0.058 ns
+   * - Slew and load misses at slow
+     - 0 and 3
+     - 0 and 0
+   * - Placed cells
+     - 40,673
+     - 40,720
+   * - Power at typical
+     - 63.6 mW
+     - 63.6 mW
+   * - Static IR drop
+     - 0.063%
+     - 0.064%
+   * - Wire length
+     - 2,223,802 um
+     - 2,247,303 um

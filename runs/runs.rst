@@ -236,3 +236,13 @@ Every run that decided something is listed here, newest last. Timing is at the s
      - 0
      - 61.8% utilization
      - ``routing.rst``
+   * - Release 1.0
+     - f89b05c, fresh clone, empty build folder and HOME
+     - GDS, ``make signoff`` in both modes, SIGNOFF PASS
+     - +0.167
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 61.8% utilization
+     - ``routing.rst``

@@ -4,18 +4,18 @@ jericho_pke,bench_elements,3
 jericho_pke,bench_exp1024_first_cycles,31408
 jericho_pke,bench_exp1024_second_cycles,31408
 jericho_pke,bench_mul2048_cycles,5902
-jericho_pke,cell_area_um2,701204
+jericho_pke,cell_area_um2,701687
 jericho_pke,core_area_um2,1.75454e+06
 jericho_pke,die_area_um2,1.81411e+06
 jericho_pke,excepted_endpoints,4
 jericho_pke,exceptions,7
 jericho_pke,exp1024_cycle_difference,0
-jericho_pke,hold_slack_ns,0.051924
+jericho_pke,hold_slack_ns,0.058452
 jericho_pke,max_delays_ns,7.518
 jericho_pke,mul2048_cycles_at_four_elements,4426.5
 jericho_pke,period_ns,7.518
-jericho_pke,power_mw,63.6397
-jericho_pke,setup_slack_ns,0.147515
+jericho_pke,power_mw,63.5773
+jericho_pke,setup_slack_ns,0.166551
 jericho_pke,synth_cells,45360
 jericho_pke,timed_endpoints,26500
-jericho_pke,wire_length_um,2.2238e+06
+jericho_pke,wire_length_um,2.2473e+06
