@@ -9,7 +9,7 @@ Release 1.0 is the Jericho-PKE hard block built from commit f89b05c: three Montg
 
    SIGNOFF PASS jericho_pke: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-The clone stood outside the checkout that keeps the locked limits beside it, so its lock check had nothing to compare, and ``signoff run --only lock`` passed on the same commit in that checkout. The other five have nothing to judge in this block (no frozen netlist, rebuilt view, hardened sub-block or planted fault is listed), and ``record`` wrote the run's figures to ``runs/signoff.csv``. The run took 2 h 51 min at 8 threads.
+The clone stood outside the checkout that keeps the locked limits beside it, so its lock check had nothing to compare, and ``signoff run --only lock`` passed in that checkout, whose locked limits and configuration are those of f89b05c. The other five have nothing to judge in this block (no frozen netlist, rebuilt view, hardened sub-block or planted fault is listed), and ``record`` wrote the run's figures to ``runs/signoff.csv``. The run took 2 h 51 min at 8 threads.
 
 Contents
 --------
