@@ -11,6 +11,8 @@ Release 1.0 is the Jericho-PKE hard block built from commit f89b05c: three Montg
 
 The clone stood outside the checkout that keeps the locked limits beside it, so its lock check had nothing to compare, and ``signoff run --only lock`` passed in that checkout, whose locked limits and configuration are those of f89b05c. The other five have nothing to judge in this block (no frozen netlist, rebuilt view, hardened sub-block or planted fault is listed), and ``record`` wrote the run's figures to ``runs/signoff.csv``. The run took 2 h 51 min at 8 threads.
 
+``signoff run --release`` then ran on the same build and ended ``SIGNOFF PASS jericho_pke: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults``, with every recorded figure within 2% of ``runs/signoff.csv``. For a release of over 10,000 cells its DRC leaves out the kit's extra rules, which the run of ``make signoff`` includes.
+
 Contents
 --------
 
@@ -81,6 +83,14 @@ Known weak points
 - The four-state simulation resets the netlist and reads two registers. It runs no job.
 - The IR-drop figure feeds each rail over all its TopMetal1 straps, as a top-level TopMetal2 grid would. The top level's own drop comes on top.
 - The delivered constraints give the port budgets at the slow corner, with the fast arrivals in their comments.
+
+Not checked
+-----------
+
+- The SRAM macros are black boxes to DRC and LVS, which check only their boundaries.
+- Metal and active density were not checked, and the block carries no metal fill. Fill and density are left to the chip.
+- The ``rtl`` check does not compare the ``scan_out`` ports with the RTL, whose scan outputs are tied low. ``make scan_shift`` covers the chains.
+- Glitch power is not counted, because the activity comes from a simulation without cell delays.
 
 Checked only by the project's scripts
 -------------------------------------

@@ -12,7 +12,7 @@ Release 1.0 is commit f89b05c. `make signoff SIGNOFF_FLAGS=--record THREADS=8` r
 
     SIGNOFF PASS jericho_pke: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-(`runs/signoff.csv`, `runs/routing.rst`). The clone had no lock copy beside it, so its lock check compared nothing; `signoff run --only lock` passes in this checkout, whose locked limits and configuration are those of f89b05c. The clone was made at 382abe6 and moved on to f89b05c while the eco stage ran. That commit only empties `signoff/pending`, which no flow stage reads. Nothing is open: `signoff/pending` is empty. `doc/release.rst` gives the release notes, the known weak points and the items that only the project's own scripts check.
+(`runs/signoff.csv`, `runs/routing.rst`). The clone had no lock copy beside it, so its lock check compared nothing; `signoff run --only lock` passes in this checkout, whose locked limits and configuration are those of f89b05c. The clone was made at 382abe6 and moved on to f89b05c while the eco stage ran. That commit only empties `signoff/pending`, which no flow stage reads. `signoff run --release` on the same build also ended SIGNOFF PASS (29 passed, every recorded figure within 2%; its DRC leaves out the kit's extra rules above 10,000 cells, which the `make signoff` run included). Nothing is open: `signoff/pending` is empty. `doc/release.rst` gives the release notes, the known weak points and the items that only the project's own scripts check.
 
 To build the hand-off views of the release, check out f89b05c or later, run `make signoff` (or `make gds` for the layout alone), then `make views`. The views land in `build/views` and are checked by `make check_views`; `doc/integration.rst` describes each of them.
 
