@@ -76,7 +76,7 @@ All figures come from the release run. The README gives them against the specifi
 Known weak points
 -----------------
 
-- The eco stage's first round still routes every net again, the clock nets too. On this layout it left hold at -0.017 ns, which the ECO round after it repaired (+0.052 ns) without touching a clock net.
+- The eco stage's first round still routes every net again, the clock nets too. On this layout it left hold at -0.017 ns, which the ECO round after it repaired (+0.052 ns) without touching a clock net. A trial that buffers the trunk registers in the tree stage instead is recorded in ``runs/routing.rst``.
 - The tree builder leaves registers on clock trunk nets (36 on this layout), which the eco stage buffers one by one.
 - Capture registers are put beside their SRAM pins by the placement script before legalization, so a crowded row can push one away again. The worst ended 59 um from its pin.
 - Five elements miss the scaled 2048-bit multiply limit by 48 cycles (3,648 against 3,600), as the cycle formula predicts. At four and five elements only the RTL testbench has run.

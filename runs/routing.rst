@@ -483,3 +483,38 @@ Release run
    * - Wire length
      - 2,223,802 um
      - 2,247,303 um
+
+Trunk registers buffered in the tree stage (trial)
+--------------------------------------------------
+
+The eco stage's first round still routes every net again, only because the router does not join the trunk-register buffers to kept trunk wires. A trial after the release moved ``buffer_trunk_registers`` into the clock-tree stage, ahead of its legalization and timing repair, and made every eco round an ECO round. It started from the release's placed database and ran the clock-tree, global-route, routing, eco and final stages at the pinned thread counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release (f89b05c)
+     - Trial
+   * - Trunk registers buffered
+     - 36, in the eco stage
+     - 36, in the clock-tree stage
+   * - Setup at global route, after repair
+     - -0.236 ns (TNS -1.019 ns)
+     - -0.094 ns (TNS -0.763 ns)
+   * - Eco round 1, before repair
+     - setup +0.027 ns, hold +0.018 ns, 9 slew misses
+     - setup +0.109 ns, hold +0.039 ns, 6 slew misses
+   * - Eco rounds
+     - one full reroute, one ECO round (19 cells), one clean extraction
+     - one ECO round (28 cells, 58 nets, 0 clock nets, 3 antenna rounds), one clean extraction
+   * - Eco stage run time
+     - 2,836 s
+     - 2,029 s
+   * - core_clk register arrivals at slow
+     - 1.833 to 1.999 ns
+     - 1.794 to 1.999 ns
+   * - ``signoff`` setup and hold
+     - +0.167 and +0.058 ns
+     - +0.090 and +0.058 ns
+
+``signoff run --only slack,electrical,clocks`` passed all three on the trial's final database. DRC, LVS, antenna and the other checks did not run on it, so the change is not in the release flow. The trial keeps every clock wire from the detailed route to the GDS and saves 13 minutes, at 77 ps less setup margin.

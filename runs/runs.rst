@@ -246,3 +246,13 @@ Every run that decided something is listed here, newest last. Timing is at the s
      - 0
      - 61.8% utilization
      - ``routing.rst``
+   * - Trunk registers buffered in the tree stage (trial)
+     - f89b05c with a trial tree and eco stage, not kept
+     - final database, ``signoff`` slack, electrical and clocks only
+     - +0.090
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 61.7% utilization at global route
+     - ``routing.rst``

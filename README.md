@@ -88,7 +88,7 @@ The operand memory stands upright against the east edge since b401fe4, which too
 Open: nothing. `signoff/pending` is empty.
 
 Known weak points:
-- The eco stage's first round still routes every net again, the clock nets too, since the router does not join the trunk-register buffers to kept trunk wires. On this layout it left hold at -0.017 ns, which the ECO round after it repaired (+0.052 ns) without touching a clock net.
+- The eco stage's first round still routes every net again, the clock nets too, since the router does not join the trunk-register buffers to kept trunk wires. On this layout it left hold at -0.017 ns, which the ECO round after it repaired (+0.052 ns) without touching a clock net. A trial that buffers the trunk registers in the tree stage and makes every eco round an ECO round passed slack, electrical and clocks at setup +0.090 ns, but has not run the full sign-off (`runs/routing.rst`).
 - The tree builder leaves registers on clock trunk nets (36 on this layout), which the eco stage buffers one by one.
 - Capture registers are moved beside their SRAM pins before legalization, which may push one away again in a crowded row (worst 59 um from its pin after placement of this layout, `runs/floorplan.rst`).
 - Five elements miss the scaled 2048-bit multiply limit by 48 cycles (3,648 against 3,600), as the cycle formula predicts; four elements meet it. At four and five elements only the RTL testbench has run (`make elements`), not synthesis, gate-level simulation, coverage or mutants.
