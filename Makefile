@@ -29,6 +29,7 @@ include scripts/gatesim.mk
 include scripts/reports.mk
 include scripts/views.mk
 include scripts/elements.mk
+include eco/eco1/eco1.mk
 
 # Constraints and taps on the placed design
 early: $(FLOW_BUILD)/place.odb

@@ -214,7 +214,7 @@ Addresses are byte addresses. The two low address bits are ignored.
      - INJECT
      - RW
      - 0
-     - [0] ARM, [1] REPEAT, [5:2] STREAM, [11:6] BIT, [20:12] STEP, [27:21] PASS, [30:28] ELEMENT
+     - [0] ARM, [1] REPEAT, [5:2] STREAM, [11:6] BIT, [20:12] STEP, [27:21] PASS, [30:28] ELEMENT, [31] LOCK
    * - 0x2C
      - INJECT_MUL
      - RW
@@ -282,6 +282,12 @@ Write responses
    * - Unmapped address (0x30 and above)
      - SLVERR
      - Ignored
+   * - INJECT with bit 31 set, LOCK clear
+     - OKAY
+     - LOCK is set, every other INJECT field and INJECT_MUL are cleared
+   * - INJECT or INJECT_MUL while LOCK is set
+     - SLVERR
+     - Ignored
 
 A read of an unmapped address returns SLVERR with data 0.
 
@@ -311,6 +317,8 @@ Requests that meet
      - Both proceed, order free
    * - INJECT written while an armed injection is pending
      - The new value replaces the old one
+   * - INJECT written with LOCK in the cycle in which an armed injection fires
+     - LOCK is set and ARM is cleared
    * - Write of OPLEN or EXPLEN while BUSY
      - The register changes, the running job keeps the lengths latched at its START
 
@@ -401,6 +409,17 @@ INJECT flips one bit of one chosen read or sum, so that you can test the residue
 
 For reads, BIT selects a bit of the 48-bit word as read from the macro. PASS selects the pass for streams 0 to 5, and INJECT_MUL selects the multiply for streams 0 to 7 and 11. Both are ignored for the other streams. Pass 0 starts from T = 0 and reads no product bank, so an injection on stream 0 at PASS 0 never fires and ARM stays set. Multiplies are numbered in the order that they run: 0 is MontMul(R², 1), 1 is MontMul(x, R²), ``2 + 2k`` and ``3 + 2k`` are the product and the square for exponent bit ``E - 1 - k``, and ``2E + 2`` is the final MontMul(R0, 1).
 
+Locking the injection
+~~~~~~~~~~~~~~~~~~~~~
+
+Boot firmware closes fault injection after its self-test by writing INJECT with bit 31 (LOCK) set. That write answers OKAY, sets LOCK and clears every other field of INJECT and all of INJECT_MUL, whatever the other bits of the written value. LOCK is cleared only by a cfg reset, and a core reset alone leaves it set. While LOCK is set, INJECT reads 0x80000000 and INJECT_MUL reads 0, and every write to either register answers SLVERR and changes nothing, including a second write of LOCK. All other registers, the results, CYCLES and REPLAYS, and the replay and fault behaviour on real mismatches are unchanged.
+
+The engine decides whether a pass, a copy or a read takes the injection when that unit starts, from the value of INJECT in the cycle before. Let cycle w be the first cycle in which the write response to the write that sets LOCK is offered (``s_axi_bvalid`` high), counted in ``core_clk`` cycles. A unit that starts after cycle w takes no injection, replays included. A unit that had started by cycle w can still fire the injection that it took, and then fires no later than cycle ``w + s + 32``. After that cycle no injection fires until the next cfg reset. The bound is the length of the longest unit, a pass of ``s + 6`` limb steps followed by the chain and the tail, which ends with the borrow of the last pass of a multiply (STREAM 11).
+
+With no replay, pass p of multiply m (both counted from 0) starts in cycle ``8 + m * M + p * I`` after the cycle in which the last operand beat is accepted, with M and I as in the cycle count. A REPEAT injection that a pass took before the lock can fire in that pass. The replay that follows starts after cycle w and takes nothing, so a job with no earlier replay ends with REPLAYS = 1, no FAULT and the correct result.
+
+LOCK exists from release 1.1 on. In release 1.0, bit 31 of INJECT reads 0 and a write to it has no effect.
+
 Resets
 ------
 
@@ -414,10 +433,10 @@ Both reset pins are asynchronous and active low. Each is synchronised, for asser
      - Effect
    * - ``core_rst_n`` alone
      - 8 ``core_clk`` cycles
-     - The running job is aborted. ``op_ready`` and ``res_valid`` go low and beats of the aborted job are dropped. STATUS then shows BUSY 0 and ABORTED 1, IRQ_STATUS.ABORTED is set if a job was running, and ENGINE_RESET is 1 while the engine is in reset.
+     - The running job is aborted. ``op_ready`` and ``res_valid`` go low and beats of the aborted job are dropped. STATUS then shows BUSY 0 and ABORTED 1, IRQ_STATUS.ABORTED is set if a job was running, and ENGINE_RESET is 1 while the engine is in reset. LOCK keeps its value.
    * - ``cfg_rst_n`` alone
      - 4 ``cfg_clk`` cycles
-     - The registers take their reset values and ``irq`` falls. A running job completes and streams its result, because the engine latched its parameters at START.
+     - The registers take their reset values, LOCK among them, and ``irq`` falls. A running job completes and streams its result, because the engine latched its parameters at START.
    * - Both together
      - 4 ``cfg_clk`` cycles
      - Everything takes its reset value.
