@@ -27,6 +27,8 @@ include flow/Makefile.flow
 include model/model.mk
 include scripts/gatesim.mk
 include scripts/reports.mk
+# make views delivers release 1.1
+VIEW_LAYOUT ?= build/eco1
 include scripts/views.mk
 include scripts/elements.mk
 include eco/eco1/eco1.mk
@@ -36,29 +38,56 @@ early: $(FLOW_BUILD)/place.odb
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/place.odb --out build/signoff/early
 
 # Full sign-off from the sources to the GDS
-# The project's own checks run first and all of them run, whatever one of
-# them finds. signoff then runs every check in both modes. SIGNOFF_FLAGS=--record
-# writes the run's figures to runs/signoff.csv.
+# Release 1.0 is built first and ECO 1 is made on its final database. The
+# project's own checks run on both layouts, and all of them run whatever one
+# of them finds. signoff then runs every check of both configurations in both
+# modes, side by side. SIGNOFF_FLAGS=--record writes the runs' figures to
+# runs/signoff.csv.
 OWN_CHECKS = scan_shift four_state report_carry_loop report_clock_trees report_utilization check_top_metal check_views \
   scan_shift_negative four_state_negative reports_negative check_views_negative
+OWN_LOGS ?= build/flow/logs
 
-own_checks: $(FLOW_BUILD)/final.gds
+# The layout that each own check reads
+RELEASE_CHECK_VARS = VIEW_LAYOUT=build/flow VIEW_BUILD=build/views_1.0
+ECO1_CHECK_VARS = GATE_NETLIST=build/eco1/final.v GATESIM_BUILD=build/eco1/gatesim REPORT_DATABASE=build/eco1/final.odb \
+  REPORT_GDS=build/eco1/final.gds REPORT_BUILD=build/eco1/reports VIEW_LAYOUT=build/eco1 VIEW_BUILD=build/views OWN_LOGS=build/eco1/logs
+
+.PHONY: own_checks own_checks_1.0 own_checks_eco1 views_1.0
+own_checks:
+	@mkdir -p $(OWN_LOGS)
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
-	  echo "own check $$check"; \
-	  if $(MAKE) --no-print-directory $$check > build/flow/logs/$$check.log 2>&1; then \
-	    tail -n 5 build/flow/logs/$$check.log; echo "own check $$check passed"; \
+	  echo "own check $$check on $(or $(REPORT_DATABASE),build/flow/final.odb)"; \
+	  if $(MAKE) --no-print-directory $$check $(CHECK_VARS) > $(OWN_LOGS)/$$check.log 2>&1; then \
+	    tail -n 5 $(OWN_LOGS)/$$check.log; echo "own check $$check passed"; \
 	  else \
-	    tail -n 30 build/flow/logs/$$check.log; echo "own check $$check FAILED"; failed="$$failed $$check"; \
+	    tail -n 30 $(OWN_LOGS)/$$check.log; echo "own check $$check FAILED"; failed="$$failed $$check"; \
 	  fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
+own_checks_1.0: $(FLOW_BUILD)/final.gds
+	$(MAKE) --no-print-directory own_checks CHECK_VARS="$(RELEASE_CHECK_VARS)" $(RELEASE_CHECK_VARS)
+
+own_checks_eco1: $(ECO1_BUILD)/final.gds
+	$(MAKE) --no-print-directory own_checks CHECK_VARS="$(ECO1_CHECK_VARS)" $(ECO1_CHECK_VARS)
+
+# Hand-off views of release 1.0, in build/views_1.0
+# make views gives those of release 1.1, the ECO's layout, in build/views.
+views_1.0: $(FLOW_BUILD)/final.gds
+	$(MAKE) --no-print-directory views $(RELEASE_CHECK_VARS)
+
 SIGNOFF_FLAGS ?=
-signoff: $(FLOW_BUILD)/final.gds
+signoff: $(FLOW_BUILD)/final.gds $(ECO1_BUILD)/final.gds eco1_sources
 	@status=0; \
-	$(MAKE) --no-print-directory own_checks || status=1; \
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/jericho_pke || status=1; \
+	$(MAKE) --no-print-directory own_checks_1.0 || status=1; \
+	$(MAKE) --no-print-directory own_checks_eco1 || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/jericho_pke > build/signoff_jericho_pke.log 2>&1 & release=$$!; \
+	signoff run $(ECO1_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/jericho_pke_eco1 > build/signoff_jericho_pke_eco1.log 2>&1 & eco=$$!; \
+	wait $$release || status=1; \
+	cat build/signoff_jericho_pke.log; \
+	wait $$eco || status=1; \
+	cat build/signoff_jericho_pke_eco1.log; \
 	exit $$status
 
 # Layout picture of the placed design, written to doc/layout_place.png

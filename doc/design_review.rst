@@ -87,3 +87,8 @@ The plan was reviewed against the requirements by working concrete cases through
      - moderate
      - Each copy replay first reads T and N once to compute the borrow again and reloads both registers before it writes any word. INJECT can flip one borrow register.
      - Bench run ``faults`` (INJECT stream 11 on a square and on a product)
+   * - R16
+     - INJECT and INJECT_MUL stay writable by any AXI master for the life of the part. In a payment terminal, software that reaches the register file can arm a repeating injection, which forces FAULT and an all-zero result on every job and stops the terminal's RSA operations, or disturb jobs on secret exponents at steps of its choosing.
+     - serious
+     - Release 1.1 (ECO 1) adds LOCK, bit 31 of INJECT. Boot firmware sets it after its self-test. The write clears the injection setup, later writes of INJECT and INJECT_MUL answer SLVERR, and only a cfg reset clears LOCK. No unit that starts after the write response takes an injection, and one that had started fires no later than ``s + 32`` core cycles after it.
+     - Bench run ``lock`` of the ECO's patched testbench (lock in a running job with a repeating injection armed, the pass boundary on either side of the write response, SLVERR and unchanged registers while locked, LOCK through a core reset and cleared by a cfg reset, an access in the first cycle after each), and ``signoff/jericho_pke_eco1.toml``

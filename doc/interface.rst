@@ -414,9 +414,9 @@ Locking the injection
 
 Boot firmware closes fault injection after its self-test by writing INJECT with bit 31 (LOCK) set. That write answers OKAY, sets LOCK and clears every other field of INJECT and all of INJECT_MUL, whatever the other bits of the written value. LOCK is cleared only by a cfg reset, and a core reset alone leaves it set. While LOCK is set, INJECT reads 0x80000000 and INJECT_MUL reads 0, and every write to either register answers SLVERR and changes nothing, including a second write of LOCK. All other registers, the results, CYCLES and REPLAYS, and the replay and fault behaviour on real mismatches are unchanged.
 
-The engine decides whether a pass, a copy or a read takes the injection when that unit starts, from the value of INJECT in the cycle before. Let cycle w be the first cycle in which the write response to the write that sets LOCK is offered (``s_axi_bvalid`` high), counted in ``core_clk`` cycles. A unit that starts after cycle w takes no injection, replays included. A unit that had started by cycle w can still fire the injection that it took, and then fires no later than cycle ``w + s + 32``. After that cycle no injection fires until the next cfg reset. The bound is the length of the longest unit, a pass of ``s + 6`` limb steps followed by the chain and the tail, which ends with the borrow of the last pass of a multiply (STREAM 11).
+The engine decides whether a pass, a copy or a read takes the injection when that unit starts, from the value of INJECT in that cycle. Let cycle w be the first cycle in which the write response to the write that sets LOCK is offered (``s_axi_bvalid`` high), counted in ``core_clk`` cycles. A unit that starts in cycle w or later takes no injection, replays included. A unit that started before cycle w can still fire the injection that it took, but need not, because it compares its event with the cleared fields from cycle w on. It fires no later than cycle ``w + s + 32``. After that cycle no injection fires until the next cfg reset. The bound is the length of the longest unit, a pass of ``s + 6`` limb steps followed by the chain and the tail, which ends with the borrow of the last pass of a multiply (STREAM 11).
 
-With no replay, pass p of multiply m (both counted from 0) starts in cycle ``8 + m * M + p * I`` after the cycle in which the last operand beat is accepted, with M and I as in the cycle count. A REPEAT injection that a pass took before the lock can fire in that pass. The replay that follows starts after cycle w and takes nothing, so a job with no earlier replay ends with REPLAYS = 1, no FAULT and the correct result.
+With no replay, pass p of multiply m (both counted from 0) starts in cycle ``8 + m * M + p * I`` after the cycle in which the last operand beat is accepted, with M and I as in the cycle count. A REPEAT injection that a pass took before the lock can fire in that pass. The replay that follows starts after cycle w and takes nothing, so a job with no earlier replay ends with REPLAYS = 0 or 1, no FAULT and the correct result. A borrow injection (STREAM 11) taken by the last pass of a multiply does fire, since it matches no step.
 
 LOCK exists from release 1.1 on. In release 1.0, bit 31 of INJECT reads 0 and a write to it has no effect.
 

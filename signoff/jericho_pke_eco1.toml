@@ -67,3 +67,11 @@ reason = "every access is an aligned 32-bit word, so the two low address bits ar
 [[goal]]
 figure = "core_area_um2"
 max = 1754539
+
+# The ECO is made on release 1.0's routed database and may add cells in free
+# sites only
+[frozen]
+start = "build/flow/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["FILLER_*"]
+reason = "fill cells are taken out where the new cells stand, and the gaps beside them are filled again"
