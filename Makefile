@@ -78,7 +78,7 @@ views_1.0: $(FLOW_BUILD)/final.gds
 	$(MAKE) --no-print-directory views $(RELEASE_CHECK_VARS)
 
 SIGNOFF_FLAGS ?=
-signoff: $(FLOW_BUILD)/final.gds $(ECO1_BUILD)/final.gds eco1_sources
+signoff: $(FLOW_BUILD)/final.gds $(ECO1_BUILD)/synth.v $(ECO1_BUILD)/final.gds eco1_sources
 	@status=0; \
 	$(MAKE) --no-print-directory own_checks_1.0 || status=1; \
 	$(MAKE) --no-print-directory own_checks_eco1 || status=1; \

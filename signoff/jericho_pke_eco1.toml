@@ -69,9 +69,34 @@ figure = "core_area_um2"
 max = 1754539
 
 # The ECO is made on release 1.0's routed database and may add cells in free
-# sites only
+# sites only. Fill cells are not counted, and the new register is a new sink
+# of one cfg_clk leaf.
 [frozen]
 start = "build/flow/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill cells are taken out where the new cells stand, and the gaps beside them are filled again"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_regs.inject_lock$_SDFFE_PN0P_"]
+reason = "the LOCK register is the one new sink of the cfg_clk tree, on an existing leaf; no tree cell is added, moved or resized"
+
+# The change: 21 cells (the LOCK register and 20 gates and buffers, listed in
+# runs/eco1.rst), no cell of the release moved, removed or resized. Nets:
+# the 52 whose pins change, and those whose pin-access vias the detailed
+# router moves, 114 in all on the ECO's trial layout.
+[[goal]]
+figure = "cells_added"
+max = 21
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 114

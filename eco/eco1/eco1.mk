@@ -54,17 +54,15 @@ $(ECO1_BUILD)/synth.v: $(wildcard $(PROJECT_DIR)/rtl/*.sv) $(ECO1_DIR)/rtl.patch
 eco1: $(ECO1_BUILD)/final.odb
 eco1_gds: $(ECO1_BUILD)/final.gds
 
-# The edit and placement, the hold on the release's wires and the routing
-# each run in a session of their own.
+# The edit and placement and the routing each run in a session of their own.
 ECO1_OPENROAD = cd $(PROJECT_DIR) && ECO1_BUILD=$(ECO1_BUILD) FLOW_THREADS=$(ROUTE_THREADS) \
   openroad -no_init -no_splash -threads $(ROUTE_THREADS)
 
 $(ECO1_BUILD)/final.odb: $(FLOW_BUILD)/final.odb $(STAGE_COMMON) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco_round.tcl \
-  $(ECO1_DIR)/eco.tcl $(ECO1_DIR)/hold_wires.py $(ECO1_DIR)/eco_route.tcl
+  $(ECO1_DIR)/eco.tcl $(ECO1_DIR)/eco_route.tcl
 	@mkdir -p $(ECO1_BUILD)/logs
 	$(call content_stage,eco1,start=$$SECONDS \
 	  && $(ECO1_OPENROAD) -log $(ECO1_BUILD)/logs/eco1_edit.log -exit $(ECO1_DIR)/eco.tcl \
-	  && $(ECO1_OPENROAD) -python -log $(ECO1_BUILD)/logs/eco1_hold.log $(ECO1_DIR)/hold_wires.py \
 	  && $(ECO1_OPENROAD) -log $(ECO1_BUILD)/logs/eco1_route.log -exit $(ECO1_DIR)/eco_route.tcl \
 	  && echo "eco1 $$((SECONDS - start)) s")
 

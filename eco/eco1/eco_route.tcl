@@ -8,7 +8,7 @@ source $::env(PROJECT_DIR)/flow/eco_round.tcl
 
 set eco_build $::env(ECO1_BUILD)
 set ::clock_tree_built 1
-read_design $eco_build/held.odb
+read_design $eco_build/edited.odb
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -24,12 +24,13 @@ proc read_names {path} {
   return $names
 }
 set changed [read_names $eco_build/changed_nets.txt]
-set held [read_names $eco_build/held_nets.txt]
 
 # Take out the changed nets' wires and route them
-# Every other signal net is special here, so the global router takes up
-# only the changed nets, and the detailed router routes them around the
-# copies of the held wires.
+# The global router takes up only the nets without a detailed wire. The
+# detailed router also moves pin-access vias of a few nets that the ECO did
+# not change, clock nets among them. Holding every other net as a special
+# net kept them, but left 19 to 22 violations at pins of the new cells that
+# no iteration removed, so that is not done here.
 set clock_rerouted {}
 foreach name $changed {
   set net [$block findNet $name]
@@ -56,12 +57,7 @@ if {$violations > 0} {
   error "the detailed router left $violations violations (see $eco_build/route_violations.rpt)"
 }
 
-# Give the held nets back their own wires alone
-foreach name $held {
-  set net [$block findNet $name]
-  $net destroySWires
-  $net clearSpecial
-}
+# Check the new wires
 if {[check_antennas -report_file $eco_build/route_antennas.rpt]} {
   error "the rerouted nets break the antenna rules (see $eco_build/route_antennas.rpt)"
 }
