@@ -1,9 +1,16 @@
 Integrating Jericho-PKE
 =======================
 
-Jericho-PKE is delivered as one hard block of 1,695.84 x 1,069.74 um with six SRAM macros inside. ``make views`` writes its views from the final layout in ``build/flow`` to ``build/views`` and checks them with ``make check_views``. The views never rebuild the layout, so build it with ``make gds`` first, and name the commit that built it with ``LAYOUT_COMMIT`` when it is not the checked-out one.
+Jericho-PKE is delivered as one hard block of 1,695.84 x 1,069.74 um with six SRAM macros inside. The current delivery is release 1.1, which is release 1.0 with the fault-injection lock added by ECO 1. ``make views`` writes the views of release 1.1 from the ECO's layout in ``build/eco1`` to ``build/views`` and checks them with ``make check_views``. ``make views_1.0`` does the same for release 1.0 from ``build/flow`` into ``build/views_1.0``. The views never rebuild the layout, so build it first with ``make eco1_gds`` (release 1.1) or ``make gds`` (release 1.0), and name the commit that built it with ``LAYOUT_COMMIT`` when it is not the checked-out one.
 
-The figures on this page come from the layout of release 1.0 (f89b05c). On it every register that captures an SRAM output is placed beside its pin, and the eco stage repairs in ECO rounds after its first full round. Its views were written by ``make views`` as part of ``make signoff`` in a clean checkout of that commit, and the power, IR-drop, DRC and LVS results come from the same run (``runs/signoff.csv``).
+The figures on this page come from the layout of release 1.0 (f89b05c), unless the section on release 1.1 below gives another. On it every register that captures an SRAM output is placed beside its pin, and the eco stage repairs in ECO rounds after its first full round. Its views were written by ``make views`` as part of ``make signoff`` in a clean checkout of that commit, and the power, IR-drop, DRC and LVS results come from the same run (``runs/signoff.csv``).
+
+Release 1.1
+-----------
+
+ECO 1 adds LOCK, bit 31 of INJECT (0x28). Boot firmware writes it once after its self-test. From then on INJECT reads 0x80000000, INJECT_MUL reads 0, writes to either answer SLVERR, and no injection fires later than ``s + 32`` core cycles after the write response, until the next cfg reset (``doc/interface.rst``, "Locking the injection"). Every other register, the ports, the pin shapes and the outline are those of release 1.0.
+
+The ECO adds 21 cells to the layout, all in the register file at the north-east, and moves none. LOCK is a scan flop on chain 0 (``cfg_clk``), which grows from 159 to 160 flops, so the longest chain still needs 712 shift cycles. Setup and hold slack at every corner are within 1 ps of release 1.0's (``runs/eco1.rst``).
 
 Views
 -----

@@ -193,7 +193,7 @@ A job whose modulus is even runs exactly as long as any other job of the same le
 Fault injection
 ---------------
 
-The INJECT register flips one chosen bit of a chosen read, element sum, subtraction or borrow register, at a chosen multiply, pass and limb step, once or on every match. It serves the self-test of the checker and stays in the production design.
+The INJECT register flips one chosen bit of a chosen read, element sum, subtraction or borrow register, at a chosen multiply, pass and limb step, once or on every match. It serves the self-test of the checker and stays in the production design. From release 1.1 on, boot firmware closes it after its self-test by setting LOCK, bit 31 of INJECT, which only a cfg reset clears (``doc/interface.rst``).
 
 Memories
 --------

@@ -50,7 +50,7 @@ $(ECO1_BUILD)/synth.v: $(wildcard $(PROJECT_DIR)/rtl/*.sv) $(ECO1_DIR)/rtl.patch
 	  && cat $(FLOW_BUILD)/logs/eco1_synth.time)
 
 # The ECO on the release's final database
-.PHONY: eco1 eco1_gds
+.PHONY: eco1 eco1_gds picture_eco1
 eco1: $(ECO1_BUILD)/final.odb
 eco1_gds: $(ECO1_BUILD)/final.gds
 
@@ -79,3 +79,8 @@ $(ECO1_BUILD)/final.gds: $(ECO1_BUILD)/final.odb $(ECO1_BUILD)/klayout.lyt
 	  -r $(FLOW_HOME)/util/def2stream.py > logs/gds.log 2>&1 || { tail -20 logs/gds.log; exit 1; }
 	@if grep -q "ERROR" $(ECO1_BUILD)/logs/gds.log; then grep ERROR $(ECO1_BUILD)/logs/gds.log; exit 1; fi
 	@cat $(ECO1_BUILD)/logs/gds.time
+
+# Layout picture of the register file after the ECO, written to doc/layout_eco1.png
+picture_eco1: $(ECO1_BUILD)/final.odb
+	PICTURE_DEF=$(ECO1_BUILD)/final.def PICTURE_PNG=doc/layout_eco1.png PICTURE_WINDOW_UM="1280 940 1540 1070" PICTURE_MARK="eco1_ u_regs.inject_lock" \
+	  $${PYTHON_EXE:-python3} scripts/layout_picture.py
