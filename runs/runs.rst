@@ -256,3 +256,23 @@ Every run that decided something is listed here, newest last. Timing is at the s
      - 0
      - 61.7% utilization at global route
      - ``routing.rst``
+   * - ECO 1, trial on the release database
+     - c265b77 scripts on a copy of release 1.0's final database
+     - ECO final database, ``signoff`` frozen, equiv, structure and size
+     - +0.166
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 21 cells added
+     - ``eco1.rst``
+   * - Release 1.1 (ECO 1)
+     - c265b77, fresh clone, release stages built from an empty build folder at 2218e05
+     - ECO GDS, ``make signoff`` of both configurations, SIGNOFF PASS
+     - +0.167
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 40,741 cells, 61.8% utilization
+     - ``eco1.rst``

@@ -19,3 +19,23 @@ jericho_pke,setup_slack_ns,0.166551
 jericho_pke,synth_cells,45360
 jericho_pke,timed_endpoints,26500
 jericho_pke,wire_length_um,2.2473e+06
+jericho_pke_eco1,bench_cycles,94903
+jericho_pke_eco1,bench_elements,3
+jericho_pke_eco1,bench_exp1024_first_cycles,31408
+jericho_pke_eco1,bench_exp1024_second_cycles,31408
+jericho_pke_eco1,bench_mul2048_cycles,5902
+jericho_pke_eco1,cell_area_um2,701926
+jericho_pke_eco1,core_area_um2,1.75454e+06
+jericho_pke_eco1,die_area_um2,1.81411e+06
+jericho_pke_eco1,excepted_endpoints,4
+jericho_pke_eco1,exceptions,7
+jericho_pke_eco1,exp1024_cycle_difference,0
+jericho_pke_eco1,hold_slack_ns,0.058411
+jericho_pke_eco1,max_delays_ns,7.518
+jericho_pke_eco1,mul2048_cycles_at_four_elements,4426.5
+jericho_pke_eco1,period_ns,7.518
+jericho_pke_eco1,power_mw,63.5821
+jericho_pke_eco1,setup_slack_ns,0.166523
+jericho_pke_eco1,synth_cells,45086
+jericho_pke_eco1,timed_endpoints,26505
+jericho_pke_eco1,wire_length_um,2.24982e+06

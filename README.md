@@ -1,10 +1,38 @@
 # Jericho-PKE
 
-Jericho-PKE is a residue-checked Montgomery exponentiation engine for RSA moduli of 1024 to 4096 bits, hardened as one flat block on IHP SG13G2 at 133 MHz with six SRAM macros. Every limb step of every multiply is checked modulo 255, and a failed check replays the affected pass from the idle product bank.
+Jericho-PKE is a residue-checked Montgomery exponentiation engine for RSA moduli of 1024 to 4096 bits, hardened as one flat block on IHP SG13G2 at 133 MHz with six SRAM macros. Every limb step of every multiply is checked modulo 255, and a failed check replays the affected pass from the idle product bank. Release 1.1 adds a lock on the checker's fault injection, made as an ECO on the routed database of release 1.0.
 
 ![Routed layout: macro strips north and south, exponent macro west, operand macro east](doc/layout_route.png)
 
 The routed design of release 1.0 (f89b05c, frozen RTL 1f2f485) after its eco stage (`make picture_route`). The north strip holds the modulus and ladder memories, the south strip the two product banks, the turned exponent memory sits on the west edge and the operand memory stands upright on the east edge, pins facing west, with the element chain in the band between them. `doc/layout_place.png` shows the same design placed.
+
+## Release 1.1
+
+Release 1.1 is commit c265b77. It is release 1.0 with ECO 1, which adds LOCK, bit 31 of INJECT, so that boot firmware can close fault injection after its self-test until the next cfg reset (`doc/interface.rst`, design review row R16). The released RTL, testbench and flow are unchanged and still build release 1.0's database byte for byte. The RTL and testbench changes are patches in `eco/eco1/`, applied to a copy, and the ECO is a script on release 1.0's final database (`eco/eco1/eco.tcl`, `eco/eco1/eco_route.tcl`), signed off by `signoff/jericho_pke_eco1.toml` against the same locked limits.
+
+`make signoff SIGNOFF_FLAGS=--record THREADS=7` ran on c265b77 in a fresh clone with an empty HOME and ended, with every own check passing on both layouts (22 of 22), with
+
+    SIGNOFF PASS jericho_pke: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS jericho_pke_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+(`runs/signoff.csv`, `runs/eco1.rst`). `frozen` passed against release 1.0's final database, and `lock` compared both configurations with the locked files. The clone's build folder was empty when it was made at 2218e05, which built release 1.0 to the GDS in 1 h 50 min. The clone was then moved on to c265b77, whose release stages have the same inputs, so they were kept by their content checksums, and `make signoff` built ECO 1 and ran every check in 2 h 10 min. That release database equals byte for byte the one of the release 1.0 run. Later commits change only documents, run records and the picture script.
+
+![Register file after ECO 1, the 21 new cells in red](doc/layout_eco1.png)
+
+| Figure (ECO 1) | Result | Goal or limit |
+|---|---|---|
+| Cells added, removed, resized, moved (`frozen`) | 21, 0, 0, 0 | 21, 0, 0, 0 at most |
+| Nets rerouted (`frozen`) | 114 (52 with changed pins, the rest moved by the router at their pins: `runs/eco1.rst`) | 114 at most |
+| Ports, pins, pin order, outline, placement, clock tree (`frozen`) | unchanged; the one clock-tree change is the new sink, LOCK, on an existing `cfg_clk` leaf | kept |
+| Setup and hold, worst over corners and modes | setup +0.167 ns, hold +0.058 ns, shift setup +19.67 ns; through the new cells +0.55 ns setup, +0.24 ns hold | 0 ns |
+| Equivalence with the patched RTL's synthesis | `equiv` proves the ECO netlist equal to the patched RTL synthesized by the release's script; `rtl` and `gatesim` pass | |
+| Bench run `lock`, coverage, mutants | `lock` passes; 99.8% of lines, 99.6% of branches; 28 of 30 and 15 of 20 mutants | 90%, 26 of 30, 14 of 20 |
+| Scan | chain 0 (`cfg_clk`) 160 flops, every chain shifts (`make scan_shift`) | |
+| Cells, power, IR drop, DRC | 40,741 placed cells, 61.8%; 63.6 mW; 0.064%; DRC 0, LVS clean | |
+
+`runs/eco1.rst` records the change cell by cell, the rerouted nets, the timing before and after, and what failed on the way. `doc/release_1_1.rst` gives the release notes and the known weak points.
+
+To build the views of release 1.1, run `make signoff` (or `make eco1_gds` for the layout alone), then `make views`: they land in `build/views`. For release 1.0, run `make gds`, then `make views_1.0`, which writes `build/views_1.0`. `doc/integration.rst` describes the views and the register change.
 
 ## Release 1.0
 
@@ -14,11 +42,11 @@ Release 1.0 is commit f89b05c. `make signoff SIGNOFF_FLAGS=--record THREADS=8` r
 
 (`runs/signoff.csv`, `runs/routing.rst`). The clone had no lock copy beside it, so its lock check compared nothing; `signoff run --only lock` passes in this checkout, whose locked limits and configuration are those of f89b05c. The clone was made at 382abe6 and moved on to f89b05c while the eco stage ran. That commit only empties `signoff/pending`, which no flow stage reads. `signoff run --release` on the same build also ended SIGNOFF PASS (29 passed, every recorded figure within 2%; its DRC leaves out the kit's extra rules above 10,000 cells, which the `make signoff` run included). Nothing is open: `signoff/pending` is empty. `doc/release.rst` gives the release notes, the known weak points and the items that only the project's own scripts check.
 
-To build the hand-off views of the release, check out f89b05c or later, run `make signoff` (or `make gds` for the layout alone), then `make views`. The views land in `build/views` and are checked by `make check_views`; `doc/integration.rst` describes each of them.
+To build the hand-off views of release 1.0, check out f89b05c or later, run `make gds`, then `make views_1.0` (up to release 1.0 it was `make views`). The views are checked by `make check_views`; `doc/integration.rst` describes each of them.
 
 ## Targets and results
 
-Every figure comes from the release run on f89b05c unless its row names another.
+The targets of release 1.0 against its own run. Every figure comes from the release run on f89b05c unless its row names another. Release 1.1's figures are in the table above and in `runs/signoff.csv` under `jericho_pke_eco1`.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
@@ -50,15 +78,17 @@ Every figure comes from the release run on f89b05c unless its row names another.
 | `make synth floorplan pdn place` | Synthesis with OpenROAD-flow-scripts, then the block's own floorplan, power grid and placement stages |
 | `make cts grt` | Clock trees with setup and hold repair, then global routing with repair and antenna diodes |
 | `make route eco final gds` | Detailed routing on Metal1 to Metal5, repair on the routed layout (one full round, then ECO rounds on parasitics extracted from a copy), the final database, DEF and netlist, and the GDS streamed by KLayout |
-| `make views` | The hand-off views in `build/views` from the built layout: GDS, abstract LEF, Liberty at slow and fast, SPEF, netlist, constraints with every budget as a number, pin map and scan chains, checked by `make check_views` (`doc/integration.rst`) |
-| `make signoff` | Builds everything up to the GDS, runs the project's own checks and their negative tests, then `signoff run` in both modes; `SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv` |
-| `make own_checks` | The project's own checks alone: scan shift, four-state reset, carry loop, clock trees, utilization, TopMetal2, hand-off views |
+| `make views` | The hand-off views of release 1.1 in `build/views` from the ECO's layout (`make views_1.0`: release 1.0's in `build/views_1.0`): GDS, abstract LEF, Liberty at slow and fast, SPEF, netlist, constraints with every budget as a number, pin map and scan chains, checked by `make check_views` (`doc/integration.rst`) |
+| `make signoff` | Builds release 1.0 up to the GDS and ECO 1 on its final database, runs the project's own checks and their negative tests on both layouts, then `signoff run` of both configurations in both modes, side by side; `SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv` |
+| `make eco1_sources eco1_synth eco1 eco1_gds` | ECO 1: the patched RTL and testbench under `build/eco1/src`, their synthesis by the release's settings, the ECO on release 1.0's final database, and its GDS |
+| `make eco1_bench eco1_mutants` | `signoff` on the patched sources: lock, design and bench, then coverage and mutants |
+| `make own_checks_1.0 own_checks_eco1` | The project's own checks alone, on release 1.0's or the ECO's layout: scan shift, four-state reset, carry loop, clock trees, utilization, TopMetal2, hand-off views |
 | `make elements` | Runs the testbench at NUM_ELEMENTS 4 and 5 against the cycle formula and the scaled limit (outside CI, about 2 minutes; `runs/element-count.rst`) |
-| `make picture` | Writes `doc/layout_place.png` from the placed database |
+| `make picture` | Writes `doc/layout_place.png` from the placed database (`make picture_eco1`: `doc/layout_eco1.png`) |
 | `make check_floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 
-CI runs `.ci/run`: the model tests, `signoff` on the sources (lock, design, bench, coverage and mutants), placement with its floorplan check and negative test, and `make early`. `make signoff` runs outside CI. From an empty build folder at THREADS=8 it took 2 h 51 min for the release: 95 minutes to the GDS (detailed routing 30, the eco stage 47), the own checks, and `signoff`, whose DRC decks alone took 67 minutes.
+CI runs `.ci/run`: the model tests, `signoff` on the sources (lock, design, bench, coverage and mutants), `signoff` on the ECO's patched sources (lock, design, bench and coverage), placement with its floorplan check and negative test, and `make early`. `make signoff` runs outside CI. From an empty build folder at THREADS=8 it took 2 h 51 min for the release: 95 minutes to the GDS (detailed routing 30, the eco stage 47), the own checks, and `signoff`, whose DRC decks alone took 67 minutes.
 
 Required tools: `signoff` (the sign-off command of this machine), OpenROAD with OpenSTA, Yosys with its built-in Slang frontend, Verilator 5, Icarus Verilog 13 or later (`make signoff` only), KLayout with its Python module in `$PYTHON_EXE`, OpenROAD-flow-scripts in `$FLOW_HOME` and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs Debian's `rumur`.
 
@@ -72,6 +102,7 @@ Required tools: `signoff` (the sign-off command of this machine), OpenROAD with 
 | `tests/` | Model tests and generated vectors (`tests/cases`) |
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | Synthesis settings and the OpenROAD stages |
+| `eco/` | ECO 1: RTL and testbench patches, the ECO scripts and their make rules |
 | `scripts/` | Floorplan and scan checks, gate-level scan and four-state simulations, layout reports |
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `doc/` | Specification, interface, integration notes, design review, models |
@@ -85,7 +116,9 @@ RTL freeze is declared at 1f2f485. The outline is fixed at a core of 1,675.68 x 
 
 The operand memory stands upright against the east edge since b401fe4, which took the nets across it from 160 to 0 and setup at sign-off from -0.091 to +0.148 ns (`runs/floorplan.rst`). Tie cells are shared by up to eight pins, which took them from 5,985 to 1,113. Since 382abe6 placement puts each SRAM output's capture register beside its pin, which cleared the last three load misses, and the eco stage extracts a copy in a session of its own and repairs by ECO rounds that keep the clock nets' wires, so that the eco stage and sign-off read the same setup (`runs/floorplan.rst`, `runs/routing.rst`).
 
-Open: nothing. `signoff/pending` is empty.
+Release 1.1 (ECO 1) adds the fault-injection lock on release 1.0's routed database: patches in `eco/eco1/`, 21 cells placed in free sites with no cell of the release moved, 52 nets routed again, `signoff/jericho_pke_eco1.toml` with its `[frozen]` table and goals (`runs/eco1.rst`).
+
+Open: `signoff/pending` is empty, and one aim of ECO 1 is not met. Routing the changed nets also moved pin-access vias of 53 nets that the ECO did not change, 32 of them clock nets, at pins far from the change, so not every clock wire of release 1.0 is kept. The clock trees' cells, places and sinks are kept but for the one new sink (`frozen` keeps `clock_tree`), and timing moved by 1 ps at most. Three ways of holding those wires as special nets left 19 to 22 router violations at the new cells' pins (`runs/eco1.rst`).
 
 Known weak points:
 - The eco stage's first round still routes every net again, the clock nets too, since the router does not join the trunk-register buffers to kept trunk wires. On this layout it left hold at -0.017 ns, which the ECO round after it repaired (+0.052 ns) without touching a clock net. A trial that buffers the trunk registers in the tree stage and makes every eco round an ECO round passed slack, electrical and clocks at setup +0.090 ns, but has not run the full sign-off (`runs/routing.rst`).
