@@ -78,4 +78,5 @@ Known weak points
 - The detailed router moved pin-access vias of 53 nets that the ECO did not change, 32 of them clock nets, at pins far from the change. Their cells, pins and the routes between their pins are the release's, and timing moved by 1 ps at most, but the release's clock wires are not all kept. Three ways of holding them were tried and left violations (``runs/eco1.rst``).
 - A pass that took an injection before the lock compares its event with the cleared fields, so it fires at the event that those select, or not at all. Either way it fires within the stated bound, and the lock run checks the boundary cycle with a borrow and an element-sum injection only.
 - The bound of ``s + 32`` cycles rests on the length of a pass and an internal simulation of the firing times. The ports show whether an injection fired, not when, so the bench checks the start cycle of the unit rather than the last firing cycle.
+- The ECO has no repair step of its own. ``eco_route.tcl`` stops with an error if the extracted layout misses any timing or electrical limit, and on this layout nothing was missed.
 - Every weak point of release 1.0 stands (``doc/release.rst``).
