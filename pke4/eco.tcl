@@ -1,0 +1,41 @@
+# Jericho-PKE4 repair on the routed layout
+
+source $::env(PROJECT_DIR)/flow/load.tcl
+source /opt/signoff/sdc.tcl
+source $::env(PROJECT_DIR)/flow/clock_arrivals.tcl
+source $::env(PROJECT_DIR)/flow/extract.tcl
+source $::env(PROJECT_DIR)/flow/eco_round.tcl
+
+set ::clock_tree_built 1
+read_design $flow_build/route.odb
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Keep every register at its size
+# A register of another size moves, and its clock net with it. The tree
+# stage left no register on a trunk net, so no round buffers a clock net.
+set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2 */sg13g2_sdf* */sg13g2_df* */sg13g2_dlh* */sg13g2_dll*}]
+
+# ECO rounds until an extracted copy leaves nothing to repair, four at most
+# Each round repairs with the clock nets held, legalizes only new and
+# resized cells and routes only the nets whose pins changed or moved.
+set summary [open $flow_build/eco_timing.txt w]
+puts $summary "Repair on the routed layout by ECO rounds, extracted parasitics at maximum RC"
+set clean 0
+for {set round 1} {$round <= 4 && !$clean} {incr round} {
+  set clean [repair_incremental $round $summary]
+}
+if {!$clean} {
+  extract_copy $flow_build/eco_after.spef
+}
+
+write_db $flow_build/eco.odb
+
+# Report timing after repair, on the last extracted copy
+report_clock_arrivals $summary
+write_timing_figures $summary "after"
+close $summary
+report_checks -path_delay max -corner slow -group_path_count 5 -format end
+report_checks -path_delay min -corner fast -group_path_count 5 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts [read [open $flow_build/eco_timing.txt]]

@@ -1,0 +1,104 @@
+# Jericho-PKE4, the four-element derivative
+
+PKE4_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PKE4_BUILD ?= $(PROJECT_DIR)/build/pke4
+PKE4_SOURCES = $(PKE4_BUILD)/src
+PKE4_CONFIG := signoff/jericho_pke4.toml
+
+.PHONY: pke4_sources pke4_bench pke4_mutants pke4_synth pke4_floorplan pke4_pdn pke4_place pke4_cts pke4_grt \
+  pke4_route pke4_eco pke4_final pke4_gds
+
+# Released RTL and testbench with ECO 1's patches, at four elements
+$(PKE4_SOURCES)/stamp: $(wildcard $(PROJECT_DIR)/rtl/*.sv) $(PROJECT_DIR)/tb/jericho_pke_tb.sv \
+  $(ECO1_DIR)/rtl.patch $(ECO1_DIR)/tb.patch $(PKE4_DIR)/sources.sh
+	cd $(PROJECT_DIR) && pke4/sources.sh $(PKE4_SOURCES)
+	touch $@
+
+pke4_sources: $(PKE4_SOURCES)/stamp
+
+# Sign-off checks on the derivative's sources
+pke4_bench: pke4_sources
+	signoff run $(PKE4_CONFIG) --only lock,design,bench --out build/signoff/pke4_bench
+
+pke4_mutants: pke4_sources
+	signoff run $(PKE4_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/pke4_mutants
+
+# Synthesis by the release's settings
+# Only the list of sources differs from the release's synthesis.
+PKE4_VERILOG = $(patsubst $(PROJECT_DIR)/rtl/%,$(PKE4_SOURCES)/rtl/%,\
+  $(shell $(MAKE) -s -f $(FLOW_DIR)/config.mk --eval 'pke4_print_files: ; @echo $$(VERILOG_FILES)' pke4_print_files))
+PKE4_ORFS = $(PKE4_BUILD)/orfs
+PKE4_ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(PKE4_ORFS) \
+  NUM_CORES=$(FLOW_THREADS) VERILOG_FILES="$(PKE4_VERILOG)"
+
+pke4_synth: $(PKE4_BUILD)/synth.v
+
+# Its inputs are those that write the sources, so that their checksums stand
+# for the generated copy.
+$(PKE4_BUILD)/synth.v: $(wildcard $(PROJECT_DIR)/rtl/*.sv) $(ECO1_DIR)/rtl.patch $(PKE4_DIR)/sources.sh $(FLOW_DIR)/config.mk \
+  $(PROJECT_DIR)/constraints/jericho_pke_func.sdc | $(PKE4_SOURCES)/stamp
+	@mkdir -p $(PKE4_BUILD)/logs
+	$(call content_stage,pke4_synth,rm -rf $(PKE4_ORFS) \
+	  && /usr/bin/time -f "pke4_synth %e s %M kB" -o $(PKE4_BUILD)/logs/synth.time $(PKE4_ORFS_MAKE) synth \
+	  && cp $(PKE4_ORFS)/results/ihp-sg13g2/jericho_pke/base/1_2_yosys.v $@ \
+	  && cp $(PKE4_ORFS)/reports/ihp-sg13g2/jericho_pke/base/synth_stat.txt $(PKE4_BUILD)/synth_stat.txt \
+	  && cat $(PKE4_BUILD)/logs/synth.time)
+
+# Run one OpenROAD stage on the derivative's build folder
+# The release's stage scripts read and write $FLOW_BUILD, so they serve
+# here unchanged where the step is the same.
+define pke4_stage
+@mkdir -p $(PKE4_BUILD)/logs
+$(call content_stage,pke4_$(1),cd $(PROJECT_DIR) && FLOW_BUILD=$(PKE4_BUILD) FLOW_THREADS=$(or $(3),$(FLOW_THREADS)) \
+	  /usr/bin/time -f "pke4_$(1) %e s %M kB" -o $(PKE4_BUILD)/logs/$(1).time \
+	  openroad -no_init -no_splash -threads $(or $(3),$(FLOW_THREADS)) -log $(PKE4_BUILD)/logs/$(1).log -exit $(2) \
+	  && cat $(PKE4_BUILD)/logs/$(1).time)
+endef
+
+pke4_floorplan: $(PKE4_BUILD)/floorplan.odb
+pke4_pdn: $(PKE4_BUILD)/pdn.odb
+pke4_place: $(PKE4_BUILD)/place.odb
+pke4_cts: $(PKE4_BUILD)/cts.odb
+pke4_grt: $(PKE4_BUILD)/grt.odb
+pke4_route: $(PKE4_BUILD)/route.odb
+pke4_eco: $(PKE4_BUILD)/eco.odb
+pke4_final: $(PKE4_BUILD)/final.odb
+pke4_gds: $(PKE4_BUILD)/final.gds
+
+$(PKE4_BUILD)/floorplan.odb: $(PKE4_BUILD)/synth.v $(STAGE_COMMON) $(PKE4_DIR)/floorplan.tcl
+	$(call pke4_stage,floorplan,pke4/floorplan.tcl)
+
+$(PKE4_BUILD)/pdn.odb: $(PKE4_BUILD)/floorplan.odb $(STAGE_COMMON) $(FLOW_DIR)/pdn.tcl
+	$(call pke4_stage,pdn,flow/pdn.tcl)
+
+$(PKE4_BUILD)/place.odb: $(PKE4_BUILD)/pdn.odb $(STAGE_COMMON) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_chains.tcl
+	$(call pke4_stage,place,flow/place.tcl)
+
+$(PKE4_BUILD)/cts.odb: $(PKE4_BUILD)/place.odb $(STAGE_COMMON) $(PKE4_DIR)/cts.tcl $(PKE4_DIR)/clock_tree.tcl $(PKE4_DIR)/spares.tcl
+	$(call pke4_stage,cts,pke4/cts.tcl)
+
+$(PKE4_BUILD)/grt.odb: $(PKE4_BUILD)/cts.odb $(STAGE_COMMON) $(FLOW_DIR)/route.tcl
+	$(call pke4_stage,grt,flow/route.tcl,$(ROUTE_THREADS))
+
+$(PKE4_BUILD)/route.odb: $(PKE4_BUILD)/grt.odb $(STAGE_COMMON) $(FLOW_DIR)/detail_route.tcl
+	$(call pke4_stage,route,flow/detail_route.tcl,$(ROUTE_THREADS))
+
+$(PKE4_BUILD)/eco.odb: $(PKE4_BUILD)/route.odb $(STAGE_COMMON) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco_round.tcl $(PKE4_DIR)/eco.tcl
+	$(call pke4_stage,eco,pke4/eco.tcl,$(ROUTE_THREADS))
+
+$(PKE4_BUILD)/final.odb: $(PKE4_BUILD)/eco.odb $(STAGE_COMMON) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/final.tcl
+	$(call pke4_stage,final,flow/final.tcl,$(ROUTE_THREADS))
+
+# Stream the GDS with KLayout, as the release's
+$(PKE4_BUILD)/klayout.lyt: $(FLOW_DIR)/Makefile.flow
+	@mkdir -p $(PKE4_BUILD)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $@ --lef-files $(KLAYOUT_LEFS) --reference-dir $(PKE4_BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map
+
+$(PKE4_BUILD)/final.gds: $(PKE4_BUILD)/final.odb $(PKE4_BUILD)/klayout.lyt
+	cd $(PKE4_BUILD) && GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' /usr/bin/time -f "pke4_gds %e s %M kB" -o logs/gds.time \
+	  klayout -zz -rd design_name=jericho_pke -rd in_def=final.def -rd in_files="$(KLAYOUT_GDS)" \
+	  -rd seal_file="" -rd out_file=final.gds -rd tech_file=klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > logs/gds.log 2>&1 || { tail -20 logs/gds.log; exit 1; }
+	@if grep -q "ERROR" $(PKE4_BUILD)/logs/gds.log; then grep ERROR $(PKE4_BUILD)/logs/gds.log; exit 1; fi
+	@cat $(PKE4_BUILD)/logs/gds.time
