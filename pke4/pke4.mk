@@ -102,3 +102,67 @@ $(PKE4_BUILD)/final.gds: $(PKE4_BUILD)/final.odb $(PKE4_BUILD)/klayout.lyt
 	  -r $(FLOW_HOME)/util/def2stream.py > logs/gds.log 2>&1 || { tail -20 logs/gds.log; exit 1; }
 	@if grep -q "ERROR" $(PKE4_BUILD)/logs/gds.log; then grep ERROR $(PKE4_BUILD)/logs/gds.log; exit 1; fi
 	@cat $(PKE4_BUILD)/logs/gds.time
+
+# The derivative's own checks on its final layout
+PKE4_CHECK_OPENROAD = cd $(PROJECT_DIR) && PROJECT_DIR=$(PROJECT_DIR) openroad -no_init -no_splash -threads 4 -exit
+PKE4_SPOILED = $(PKE4_BUILD)/checks/negative
+
+.PHONY: pke4_check_trunk_registers pke4_check_trunk_rule pke4_check_spares pke4_check_clock_wires pke4_checks_negative
+
+pke4_check_trunk_registers:
+	CHECK_DATABASE=$(PKE4_BUILD)/final.odb $(PKE4_CHECK_OPENROAD) pke4/check_trunk_registers.tcl
+
+pke4_check_trunk_rule:
+	CHECK_DATABASE=$(PKE4_BUILD)/final.odb $(PKE4_CHECK_OPENROAD) pke4/check_trunk_rule.tcl
+
+pke4_check_spares:
+	@mkdir -p $(PKE4_BUILD)/checks
+	CHECK_DATABASE=$(PKE4_BUILD)/final.odb SPARE_LIST=$(PKE4_BUILD)/checks/spares.txt $(PKE4_CHECK_OPENROAD) pke4/check_spares.tcl
+
+# Compare the clock nets' wires of the detailed-routed and the final layout
+$(PKE4_BUILD)/checks/route.def: $(PKE4_BUILD)/route.odb
+	@mkdir -p $(PKE4_BUILD)/checks
+	cd $(PROJECT_DIR) && PICTURE_DATABASE=$< PICTURE_DEF=$@ openroad -no_init -no_splash -exit scripts/write_def.tcl > $(PKE4_BUILD)/checks/route_def.log
+
+pke4_check_clock_wires: $(PKE4_BUILD)/checks/route.def
+	$(PYTHON) pke4/check_clock_wires.py --before $(PKE4_BUILD)/checks/route.def --after $(PKE4_BUILD)/final.def
+
+# Run a check on a spoiled copy, which must fail with the message given
+# $(1) case, $(2) command, $(3) message as an extended regular expression
+define pke4_reject
+	@echo "pke4_checks_negative: $(1)"
+	@if $(2) > $(PKE4_SPOILED)/$(1).log 2>&1; then \
+	  cat $(PKE4_SPOILED)/$(1).log; echo "  accepted the $(1) spoil, so the check is broken"; echo $(1) >> $(PKE4_SPOILED)/missed; \
+	elif grep -q -E '$(3)' $(PKE4_SPOILED)/$(1).log; then \
+	  echo "  rejected, as it must: $$(grep -m1 -E '$(3)' $(PKE4_SPOILED)/$(1).log)"; \
+	else \
+	  tail -n 5 $(PKE4_SPOILED)/$(1).log; echo "  failed without the expected message"; echo $(1) >> $(PKE4_SPOILED)/missed; \
+	fi
+endef
+
+pke4_checks_negative: $(PKE4_BUILD)/checks/route.def
+	rm -rf $(PKE4_SPOILED)
+	mkdir -p $(PKE4_SPOILED)
+	SPOIL_DATABASE=$(PKE4_BUILD)/final.odb SPOIL_FOLDER=$(PKE4_SPOILED) $(PKE4_CHECK_OPENROAD) pke4/spoil_checks.tcl
+	$(PYTHON) pke4/spoil_clock_wires.py $(PKE4_BUILD)/final.def $(PKE4_SPOILED)/clock_wires.def
+	awk '$$2 == "build/flow/final.def" {$$1 = "0000000000000000000000000000000000000000000000000000000000000000"} {print}' \
+	  signoff/release_checksums.txt > $(PKE4_SPOILED)/checksums.txt
+	$(call pke4_reject,trunk_register,CHECK_DATABASE=$(PKE4_SPOILED)/trunk_register.odb $(PKE4_CHECK_OPENROAD) pke4/check_trunk_registers.tcl,FAIL, 1 registers or macros on trunk nets)
+	$(call pke4_reject,trunk_rule,CHECK_DATABASE=$(PKE4_SPOILED)/trunk_rule.odb $(PKE4_CHECK_OPENROAD) pke4/check_trunk_rule.tcl,FAIL, 1 of [0-9]+ trunk nets without a rule)
+	$(call pke4_reject,spare_on_chain,CHECK_DATABASE=$(PKE4_SPOILED)/spares.odb $(PKE4_CHECK_OPENROAD) pke4/check_spares.tcl,spare_0_flop feeds the scan input)
+	$(call pke4_reject,spare_on_clock,CHECK_DATABASE=$(PKE4_SPOILED)/spares.odb $(PKE4_CHECK_OPENROAD) pke4/check_spares.tcl,spare_1_flop/CLK is on the clock net)
+	$(call pke4_reject,clock_wire,$(PYTHON) pke4/check_clock_wires.py --before $(PKE4_BUILD)/checks/route.def --after $(PKE4_SPOILED)/clock_wires.def,FAIL, 1 of [0-9]+ clock nets have other wires)
+	$(call pke4_reject,release_checksum,RELEASE_CHECKSUMS=$(PKE4_SPOILED)/checksums.txt scripts/release_checksums.sh check,FAIL, build/flow/final.def is)
+	@if [ -s $(PKE4_SPOILED)/missed ]; then echo "pke4_checks_negative: FAIL, accepted: $$(cat $(PKE4_SPOILED)/missed)"; exit 1; fi
+	@echo "pke4_checks_negative: every spoiled input was rejected"
+
+# Constraints and taps on the derivative's placed database
+.PHONY: pke4_early
+pke4_early: $(PKE4_BUILD)/place.odb
+	signoff run $(PKE4_CONFIG) --early $(PKE4_BUILD)/place.odb --out build/signoff/pke4_early
+
+# Floorplan and scan targets on the derivative's placed design
+.PHONY: pke4_check_floorplan
+pke4_check_floorplan: $(PKE4_BUILD)/place.odb
+	cd $(PROJECT_DIR) && CHECK_STATISTICS=$(PKE4_BUILD)/synth_stat.txt CHECK_DATABASE=$(PKE4_BUILD)/place.odb \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
