@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
     lappend failures "$name may be removed by repair"
   }
   foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] ne "SIGNAL"} continue
+    if {[$iterm getSigType] in {POWER GROUND}} continue
     set net [$iterm getNet]
     if {[$iterm isOutputSignal]} {
       if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {

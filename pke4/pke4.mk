@@ -5,6 +5,10 @@ PKE4_BUILD ?= $(PROJECT_DIR)/build/pke4
 PKE4_SOURCES = $(PKE4_BUILD)/src
 PKE4_CONFIG := signoff/jericho_pke4.toml
 
+# Outline fixed at the first synthesis, as pke4/floorplan.tcl sets it
+PKE4_CORE_WIDTH_UM = 1754.40
+PKE4_CORE_HEIGHT_UM = 1096.20
+
 .PHONY: pke4_sources pke4_bench pke4_mutants pke4_synth pke4_floorplan pke4_pdn pke4_place pke4_cts pke4_grt \
   pke4_route pke4_eco pke4_final pke4_gds
 
@@ -166,3 +170,28 @@ pke4_early: $(PKE4_BUILD)/place.odb
 pke4_check_floorplan: $(PKE4_BUILD)/place.odb
 	cd $(PROJECT_DIR) && CHECK_STATISTICS=$(PKE4_BUILD)/synth_stat.txt CHECK_DATABASE=$(PKE4_BUILD)/place.odb \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Cost of the trunk rule
+# The global-route stage runs again on a copy of the tree database without
+# the rule, for the record in runs/pke4.rst.
+PKE4_NO_RULE = $(PROJECT_DIR)/build/pke4_no_rule
+.PHONY: pke4_trunk_rule_cost
+pke4_trunk_rule_cost: $(PKE4_BUILD)/cts.odb $(PKE4_BUILD)/grt.odb
+	@mkdir -p $(PKE4_NO_RULE)/logs
+	cd $(PROJECT_DIR) && RULE_DATABASE=$(PKE4_BUILD)/cts.odb RULE_COPY=$(PKE4_NO_RULE)/cts.odb \
+	  openroad -no_init -no_splash -exit pke4/drop_trunk_rule.tcl
+	cd $(PROJECT_DIR) && FLOW_BUILD=$(PKE4_NO_RULE) FLOW_THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash \
+	  -threads $(ROUTE_THREADS) -log $(PKE4_NO_RULE)/logs/grt.log -exit flow/route.tcl > /dev/null
+	@for build in $(PKE4_BUILD) $(PKE4_NO_RULE); do \
+	  echo "$$build:"; grep -E "^Total|^Metal[2-5] " $$build/logs/grt.log | tail -n 5; cat $$build/grt_timing.txt; \
+	done
+
+# Layout pictures of the derivative, placed and routed
+.PHONY: pke4_picture pke4_picture_route
+pke4_picture: $(PKE4_BUILD)/place.odb
+	cd $(PROJECT_DIR) && PICTURE_DATABASE=$(PKE4_BUILD)/place.odb PICTURE_DEF=$(PKE4_BUILD)/place.def \
+	  openroad -no_init -no_splash -exit scripts/write_def.tcl
+	PICTURE_DEF=$(PKE4_BUILD)/place.def PICTURE_PNG=doc/pke4_place.png $${PYTHON_EXE:-python3} scripts/layout_picture.py
+
+pke4_picture_route: $(PKE4_BUILD)/final.odb
+	PICTURE_DEF=$(PKE4_BUILD)/final.def PICTURE_PNG=doc/pke4_route.png $${PYTHON_EXE:-python3} scripts/layout_picture.py

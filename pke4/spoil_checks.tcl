@@ -49,10 +49,17 @@ set clocked [$block findInst spare_1_flop]
 if {$chained eq "NULL" || $clocked eq "NULL"} {
   error "no spare flops spare_0_flop and spare_1_flop"
 }
-set chain_net [[[$register_clock getInst] findITerm SCD] getNet]
+$chained setDoNotTouch 0
+$clocked setDoNotTouch 0
+set scan_input [[$register_clock getInst] findITerm SCD]
+set chain_net [$scan_input getNet]
 [$chained findITerm SCD] disconnect
 [$chained findITerm SCD] connect $chain_net
+set spliced [odb::dbNet_create $block spoil_spare_chain]
+[$chained findITerm Q] connect $spliced
+$scan_input disconnect
+$scan_input connect $spliced
 [$clocked findITerm CLK] disconnect
 [$clocked findITerm CLK] connect [$driver getNet]
-puts "spoil: spare_0_flop/SCD on [$chain_net getName], spare_1_flop/CLK on [[$driver getNet] getName]"
+puts "spoil: spare_0_flop spliced into the chain before [pin_name $scan_input], spare_1_flop/CLK on [[$driver getNet] getName]"
 write_db $folder/spares.odb
