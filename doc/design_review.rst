@@ -92,3 +92,43 @@ The plan was reviewed against the requirements by working concrete cases through
      - serious
      - Release 1.1 (ECO 1) adds LOCK, bit 31 of INJECT. Boot firmware sets it after its self-test. The write clears the injection setup, later writes of INJECT and INJECT_MUL answer SLVERR, and only a cfg reset clears LOCK. No unit that starts after the write response takes an injection, and one that had started fires no later than ``s + 32`` core cycles after it.
      - Bench run ``lock`` of the ECO's patched testbench (lock in a running job with a repeating injection armed, the pass boundary on either side of the write response, SLVERR and unchanged registers while locked, LOCK through a core reset and cleared by a cfg reset, an access in the first cycle after each), and ``signoff/jericho_pke_eco1.toml``
+
+Four-element derivative
+-----------------------
+
+Jericho-PKE4 (``signoff/jericho_pke4.toml``) was reviewed the same way against the requirements and the whole plan. Rows D1 to D5 are its faults and the one decision that kept the release's rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The release's throughput goal scales the 2048-bit multiply by the element count, and the bench checks the cycle formula for whatever count CONFIG reports. A derivative whose parameter edit silently failed, or whose design description named ``rtl/`` instead of its own copy, would run three elements at 5,902 cycles and pass every check.
+     - serious
+     - The derivative's limits hold ``bench_elements`` to exactly 4 and ``bench_mul2048_cycles`` to at most 4,500 unscaled, and ``pke4/sources.sh`` stops when its edit changes nothing.
+     - ``signoff run signoff/jericho_pke4.toml`` (4 elements, 4,440 cycles). The same goals on the release's three-element sources fail: 3 against at least 4, and 5,902 against at most 4,500 (``runs/pke4.rst``)
+   * - D2
+     - The only earlier four-element netlist held 41,066 buffers from the speed script, which the floorplan stage removes. An outline at 53% of it would start placement near 40%.
+     - serious
+     - The outline comes from the first synthesis of the derivative's own sources by the release's settings, counting cells and macros without the buffers that the floorplan stage removes.
+     - ``pke4/floorplan.tcl`` prints the rule's outline and a start of 52.7% after buffer removal; ``make pke4_check_floorplan`` in CI
+   * - D3
+     - The flow changes touch the tree, routing and eco stages. Behind switches in the release's scripts, a switch left on would rebuild a different release 1.0 database, and ECO 1's script would then run on cells and nets that it was not written for.
+     - serious
+     - The release's flow files stay as they were at release 1.1, the derivative's stages are files of their own in ``pke4/``, and the checksums of release 1.0's and 1.1's final DEF and netlist are committed.
+     - ``git diff c265b77 -- flow eco/eco1/*.tcl eco/eco1/*.patch`` is empty; ``make signoff`` runs ``scripts/release_checksums.sh check``, and ``make pke4_checks_negative`` shows it failing on a changed checksum
+   * - D4
+     - Spares placed during placement reach the scan stage, which stitches every scan flop into the chains, so a spare flop with its clock and data tied breaks its chain or has no clock to be chained under.
+     - serious
+     - Spares are placed at the end of the tree stage, after scan stitching and the trees, in free sites, with their inputs tied, on no chain and no clock net.
+     - ``make pke4_check_spares`` and its spoiled inputs, scan shift through all eight chains of the derivative's final netlist
+   * - D5
+     - The size check allows synthesized logic cells up to 1.5 times the limit's cells, so a ceiling of 60,000 allows 90,000.
+     - decision
+     - The ceiling stays at 60,000, twice the planned size of about 30,000 placed cells, as in the release, because synthesis settings alone move the count by half. The planned size is not eased.
+     - The derivative's ``size`` check reports its logic cells, and the README gives placed and logic cells beside the planned 30,000

@@ -6,6 +6,18 @@ import re
 import sys
 
 
+def geometry(routing):
+    """Return a net's wire segments and vias, sorted, without TAPER marks
+
+    The router writes the segments of a wire in the order that it stores
+    them, and marks with TAPER those that take the default width on a net
+    with a non-default rule. Both change when a wire is stored again, while
+    the shapes stay the same, so the comparison uses the sorted shapes.
+    """
+    segments = routing.replace("+ ROUTED ", "").split(" NEW ")
+    return sorted(" ".join(segment.replace(" TAPER", "").split()) for segment in segments)
+
+
 def clock_nets(path):
     """Return each clock net's routing, as written in the NETS section"""
     try:
@@ -45,7 +57,7 @@ def main():
 
     lost = sorted(set(before) - set(after))
     added = sorted(set(after) - set(before))
-    changed = sorted(name for name in set(before) & set(after) if before[name] != after[name])
+    changed = sorted(name for name in set(before) & set(after) if geometry(before[name]) != geometry(after[name]))
     for name in lost[:10]:
         print(f"  gone from the final layout: {name}")
     for name in added[:10]:

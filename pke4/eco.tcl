@@ -6,6 +6,31 @@ source $::env(PROJECT_DIR)/flow/clock_arrivals.tcl
 source $::env(PROJECT_DIR)/flow/extract.tcl
 source $::env(PROJECT_DIR)/flow/eco_round.tcl
 
+# Keep the routed wires of the nets on a non-default rule
+# The detailed router routes again the nets that carry a non-default rule
+# in every run, even where nothing near them changed. A second run on
+# release 1.0's unchanged final database moved the wires of 32 clock nets,
+# 31 of them on such rules, and of none with the rules taken off. Each
+# round therefore takes the rule off the nets that keep their wires while
+# it routes, and puts it back after.
+rename route_again release_route_again
+proc route_again {violations_file antennas_file} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+      lappend held $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  puts "Holding the wires of [expr {[llength $held] / 2}] nets on a non-default rule"
+  set rounds [release_route_again $violations_file $antennas_file]
+  foreach {net rule} $held {
+    $net setNonDefaultRule $rule
+  }
+  return $rounds
+}
+
 set ::clock_tree_built 1
 read_design $flow_build/route.odb
 set_propagated_clock [all_clocks]

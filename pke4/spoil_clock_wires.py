@@ -6,7 +6,7 @@ import sys
 
 source, target = sys.argv[1], sys.argv[2]
 text = open(source).read()
-match = re.search(r"\+ USE CLOCK[^;]*?\+ ROUTED (\S+) \d+ \( (\d+) ", text)
+match = re.search(r"\+ USE CLOCK[^;]*?\+ ROUTED (\S+) (?:TAPER )?\( (\d+) ", text)
 if not match:
     sys.exit("spoil_clock_wires: no routed clock net")
 start, end = match.span(2)
