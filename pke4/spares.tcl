@@ -13,7 +13,9 @@ set spare_kinds {
 }
 
 # Make one cluster of spares and their ties at a point, unplaced
-# Every tie drives at most eight pins, the library's fanout limit.
+# Every tie drives at most eight pins, the library's fanout limit. A tie's
+# net must not share its cell's name, or a SPEF reader takes the net's
+# nodes for the cell's pins and leaves the net without parasitics.
 proc make_spare_cluster {index x y} {
   global spare_kinds
   set block [ord::get_db_block]
@@ -35,7 +37,7 @@ proc make_spare_cluster {index x y} {
   foreach {pins master_name output} [list $low_pins sg13g2_tielo L_LO $high_pins sg13g2_tiehi L_HI] {
     for {set first 0} {$first < [llength $pins]} {incr first 8} {
       set tie [odb::dbInst_create $block [$db findMaster $master_name] "spare_${index}_tie_$tie_index"]
-      set net [odb::dbNet_create $block "spare_${index}_tie_$tie_index"]
+      set net [odb::dbNet_create $block "spare_${index}_tied_$tie_index"]
       [$tie findITerm $output] connect $net
       foreach pin [lrange $pins $first [expr {$first + 7}]] {
         $pin connect $net

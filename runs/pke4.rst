@@ -1,0 +1,138 @@
+Jericho-PKE4, the four-element derivative
+=========================================
+
+Jericho-PKE4 is release 1.1 at four elements. ``pke4/sources.sh`` copies the locked ``rtl/`` and ``tb/``, applies ECO 1's two patches and sets the top's default NUM_ELEMENTS to 4 in ``build/pke4/src``. It stops if the edit changes nothing or LOCK is missing. The derivative's stages are the files in ``pke4/``, and the release's stage scripts run unchanged where the step is the same (power grid, placement, global route, detailed route and the final stage). Every figure below comes from the build of commits ee75eb2 to d99fba6 in one build folder, at 4 threads for synthesis to the tree stage and 8 for routing, unless a row says otherwise.
+
+Sources and the first synthesis
+-------------------------------
+
+``signoff run signoff/jericho_pke4.toml --only lock,design,bench,coverage,mutants`` on the generated sources passed every check. The bench reports four elements, 4,440 cycles for a 2048-bit multiply and 23,656 cycles for each of the workload's two 1024-bit jobs. Coverage is 99.8% of lines and 99.0% of branches, and 29 of 30 mutants and 16 of 20 in control logic were caught.
+
+The same goals fail on the release's three-element sources. A copy of the configuration with ``design = "design.json"``, run with ``--only design,bench,goals``, gave:
+
+.. code-block:: text
+
+   FAIL  goals        2 of 5 items passed, 0 s
+           fail bench_elements/min: 3 (at least 4)
+           fail bench_mul2048_cycles: 5902 (at most 4500)
+
+Synthesis of the derivative's sources by the release's settings (``flow/config.mk``, only the source list changed) took 229 s:
+
+.. code-block:: text
+
+   Synthesized: 39062 cells, 632061 um2, and 41154 buffers, 412491 um2
+   Macros: 382377 um2
+
+Outline
+-------
+
+The rule is the release's: the synthesized cells without the ``sg13g2_buf_*`` cells that the floorplan stage removes, and the macros, fill 53% of the core, the width is 1.6 times the height, and both are whole sites (0.48 um) and rows (3.78 um).
+
+.. code-block:: text
+
+   (632,061 + 382,377) / 0.53 = 1,914,033 um2
+   height = ceil(sqrt(1,914,033 / 1.6) / 3.78) x 3.78 = 290 rows = 1,096.20 um
+   width  = ceil(1.6 x 1,096.20 / 0.48) x 0.48 = 3,655 sites = 1,754.40 um
+   core 1,754.40 x 1,096.20 um = 1,923,173 um2, die 1,774.56 x 1,118.88 um
+
+The die keeps the release's margins of 10.08 and 11.34 um, on the track grid. ``pke4/floorplan.tcl`` holds the outline as constants, prints what the rule gives for the netlist it reads, and reports the start: cells and macros fill 52.7% of the core after buffer removal, and 55.2% with the tie cells that each pin gets at the floorplan and that placement shares again. The configuration's goal holds ``core_area_um2`` to 1,923,174 until the outline joins the locked limits.
+
+Floorplan and placement
+-----------------------
+
+The macros, halos, channels and pin sides are the release's, placed by the same queries in the larger outline. ``make pke4_check_floorplan`` passes on the placed design: core 1,754.4 x 1,096.2 um at 1.600, synthesized cells and macros 52.7% of the core, placed cells and macros 59.9%, every macro in its place and orientation, no cell in a halo, every pin on its side, and eight chains.
+
+.. code-block:: text
+
+   Chain 0:  160 flops on cfg_clk
+   Chain 1:  797 flops on core_clk
+   ...
+   Chain 6:  799 flops on core_clk
+   Chain 7:  792 flops on core_clk
+
+Placement took 352 s and ended at -0.027 ns of setup with ideal clocks, 59.9% utilization. ``doc/pke4_place.png`` is the placed layout.
+
+The plan puts the four elements in columns from west to east. As in the release, the placer places the element logic freely: each element's registers spread over most of the band (element 0 from x = 142 to 1,601 um). A trial kept each element's registers in a column of the band (a region and group for each element in the floorplan stage, the only cells that keep their element's name after flat synthesis). The global placer takes such a group as a fence and keeps every other cell out of it, so the rest of the design no longer fit:
+
+.. code-block:: text
+
+   [ERROR GPL-0301] Utilization 158.751 % exceeds 100%.
+
+Columns need every cell of an element in its group, which flat synthesis does not name. This stays open.
+
+Clock trees
+-----------
+
+``pke4/cts.tcl`` is the release's tree stage with four additions.
+
+Trunk registers. After the tree builder, every register or macro clock pin on a net that also drives a tree buffer gets a ``sg13g2_buf_2`` of its own beside it, and the stage stops if the walk of both trees still finds one. The builder left 51 such registers (36 on the release's layout, where the eco stage buffered them after routing).
+
+Fanout. On the small ``cfg_clk`` tree the builder joined all 32 leaf buffers to the root buffer (``clkbuf_0_cfg_clk``, 32 loads against the library's 8), which the release's tree of three levels did not show. The stage now cuts every clock net over eight loads into groups of eight by place and gives each group a buffer of the driver's size, here four buffers.
+
+Trunk rule. Every trunk net, from a clock pin to the leaf buffers' inputs, gets the rule ``clock_trunk``: the layers' own widths at twice their spacing (0.42 um on Metal2 to Metal5, 0.36 um on Metal1). It replaces the tree builder's rule, which covered only the 52 root nets. 325 nets carry it, and all 886 leaf nets are marked as clock nets.
+
+Spares. After the trees, 68 clusters of the seven kinds (``sg13g2_inv_1``, ``sg13g2_buf_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21o_1``, ``sg13g2_mux2_1`` and the scan flop ``sg13g2_sdfrbpq_1``) stand on a 12 x 8 grid over the core, less the points in a macro's halo: 476 spare cells, 1.00% of 47,432 cells, with 204 tie cells. Inputs are tied low and the flop's reset high, the outputs are open, and each is marked do-not-touch so that repair cannot remove it. Every other cell is locked while the legalizer puts the spares in free sites (42.6 um the farthest move).
+
+.. code-block:: text
+
+   core_clk at slow: 5576 registers, arrival 1.861 to 2.028 ns, mean 1.944 ns, spread 0.167 ns
+   cfg_clk at slow: 160 registers, arrival 1.921 to 1.932 ns, mean 1.927 ns, spread 0.011 ns
+   worst setup slack at slow 0.055 ns
+   worst hold slack at fast 0.035 ns
+   hold buffers 191
+   design area 1200270 um2, utilization 62.4%
+
+The tree stage took 387 s.
+
+Global route and the rule's cost
+--------------------------------
+
+The release's global-route stage ran on the derivative's tree database in 268 s with no overflow. ``make pke4_trunk_rule_cost`` runs the same stage on a copy with the rule taken off the 325 trunk nets. Both columns are the global router's reports and the stage's own timing on global-route parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - With the trunk rule
+     - Without it
+   * - Overflow, first route and after repair
+     - 0 and 0
+     - 0 and 0
+   * - Metal4 usage, first route
+     - 17.76%
+     - 16.33%
+   * - Metal5 usage, first route
+     - 18.19%
+     - 16.72%
+   * - All layers, after repair
+     - 31.18%
+     - 30.28%
+   * - core_clk mean arrival at slow and fast
+     - 1.985 and 0.868 ns
+     - 1.986 and 0.869 ns
+   * - Setup at slow before and after repair
+     - -0.628 and -0.223 ns
+     - -0.629 and -0.249 ns
+   * - Hold at fast after repair
+     - +0.057 ns
+     - +0.059 ns
+
+The rule costs about 1.4 points of Metal4 and 1.5 of Metal5 on the global routes and no overflow. The global-route estimate of parasitics does not see spacing, so the insertion delay and slack agree within the repair's own spread. What the rule saves in coupling shows only in an extraction of detailed wires, and no detailed route without the rule was run.
+
+Detailed route
+--------------
+
+The release's detailed-route stage took 3,256 s, 13,289 violations after the first iteration (the release had 5,226), 0 after the sixth, and two antenna rounds.
+
+Clock wires in the repair rounds
+--------------------------------
+
+ECO 1 left the pin-access vias of 32 clock nets moved, far from its change. The cause is the router, not the change. A second ``detailed_route`` on release 1.0's unchanged final database, with nothing edited, gave 32 clock nets other wire shapes, 31 of them nets on a non-default rule (the tree builder's root rule) and one leaf beside them. The same run with every rule taken off during routing and put back after left all 1,040 clock nets with the same shapes:
+
+.. code-block:: text
+
+   rerun as is:         check_clock_wires: FAIL, 32 of 1040 clock nets have other wires
+   rerun, rules held:   check_clock_wires: pass, all 1040 clock nets keep their detailed-routed wires
+   ECO 1 (release 1.1): check_clock_wires: FAIL, 33 of 1040 clock nets have other wires
+
+The router stores a kept wire anew, in another order and without the TAPER marks of its default-width segments, so ``pke4/check_clock_wires.py`` compares each net's sorted shapes rather than its text. The derivative's eco stage therefore takes the rule off every net that keeps its wire while it routes, and puts it back after (``pke4/eco.tcl``). A signal net that a round routes again can then pass a trunk at single spacing. That is not counted.
