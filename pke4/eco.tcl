@@ -48,6 +48,10 @@ set summary [open $flow_build/eco_timing.txt w]
 puts $summary "Repair on the routed layout by ECO rounds, extracted parasitics at maximum RC"
 set clean 0
 for {set round 1} {$round <= 4 && !$clean} {incr round} {
+  # Drop the last round's global routes
+  # They cover only the nets that it routed, and repair would build its
+  # buffer trees on them (RSZ-0074 on the second round).
+  grt::clear
   set clean [repair_incremental $round $summary]
 }
 if {!$clean} {

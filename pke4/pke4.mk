@@ -173,7 +173,9 @@ pke4_check_floorplan: $(PKE4_BUILD)/place.odb
 
 # Cost of the trunk rule
 # The global-route stage runs again on a copy of the tree database without
-# the rule, for the record in runs/pke4.rst.
+# the rule, for the record in runs/pke4.rst. pke4_trunk_rule_routed_cost
+# then routes that copy in detail and times both routed databases on
+# extracted parasitics, which takes about an hour.
 PKE4_NO_RULE = $(PROJECT_DIR)/build/pke4_no_rule
 .PHONY: pke4_trunk_rule_cost
 pke4_trunk_rule_cost: $(PKE4_BUILD)/cts.odb $(PKE4_BUILD)/grt.odb
@@ -195,3 +197,13 @@ pke4_picture: $(PKE4_BUILD)/place.odb
 
 pke4_picture_route: $(PKE4_BUILD)/final.odb
 	PICTURE_DEF=$(PKE4_BUILD)/final.def PICTURE_PNG=doc/pke4_route.png $${PYTHON_EXE:-python3} scripts/layout_picture.py
+
+.PHONY: pke4_trunk_rule_routed_cost
+pke4_trunk_rule_routed_cost: $(PKE4_BUILD)/route.odb
+	test -f $(PKE4_NO_RULE)/grt.odb || $(MAKE) --no-print-directory pke4_trunk_rule_cost
+	cd $(PROJECT_DIR) && FLOW_BUILD=$(PKE4_NO_RULE) FLOW_THREADS=6 openroad -no_init -no_splash -threads 6 \
+	  -log $(PKE4_NO_RULE)/logs/route.log -exit flow/detail_route.tcl > /dev/null
+	@for build in $(PKE4_BUILD) $(PKE4_NO_RULE); do \
+	  cd $(PROJECT_DIR) && FLOW_BUILD=$$build FLOW_THREADS=4 openroad -no_init -no_splash -threads 4 \
+	    -log $$build/logs/route_timing.log -exit pke4/routed_timing.tcl > /dev/null && echo "$$build:" && cat $$build/route_timing.txt; \
+	done

@@ -117,7 +117,45 @@ The release's global-route stage ran on the derivative's tree database in 268 s 
      - +0.057 ns
      - +0.059 ns
 
-The rule costs about 1.4 points of Metal4 and 1.5 of Metal5 on the global routes and no overflow. The global-route estimate of parasitics does not see spacing, so the insertion delay and slack agree within the repair's own spread. What the rule saves in coupling shows only in an extraction of detailed wires, and no detailed route without the rule was run.
+The rule costs about 1.4 points of Metal4 and 1.5 of Metal5 on the global routes and no overflow. The global-route estimate of parasitics does not see spacing, so there the insertion delay and slack agree within the repair's own spread.
+
+``make pke4_trunk_rule_routed_cost`` then routes the copy without the rule in detail with the release's stage (at 6 threads) and times both routed databases on an extracted copy, at maximum RC for the slow corner (``pke4/routed_timing.tcl``). The copy's tree database was written by the stage scripts of d99fba6, which named the spare tie nets after their cells; its global route gave the figures above to the picosecond, as the derivative's own did before and after that rename.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, detailed route
+     - With the trunk rule
+     - Without it
+   * - Router violations after the first iteration
+     - 13,289
+     - 11,670
+   * - Antenna rounds, final violations
+     - 2, 0
+     - 1, 0
+   * - Wire length, vias
+     - 2,545,191 um, 348,080
+     - 2,543,204 um, 347,310
+   * - core_clk registers at slow: mean, spread
+     - 1.940 ns, 0.155 ns
+     - 2.095 ns, 0.185 ns
+   * - cfg_clk registers at slow: mean
+     - 1.917 ns
+     - 1.961 ns
+   * - core_clk registers at fast: mean, spread
+     - 0.844 ns, 0.080 ns
+     - 0.913 ns, 0.079 ns
+   * - Setup at slow, worst and total
+     - -0.008 ns, -0.008 ns
+     - -0.097 ns, -0.124 ns
+   * - Hold at fast and slow
+     - +0.027 ns, +0.025 ns
+     - +0.022 ns, +0.096 ns
+   * - Slew misses (flow's count)
+     - 10
+     - 4
+
+Once routed, the rule takes 155 ps off the mean insertion delay of ``core_clk`` at the slow corner and 30 ps off its spread, because the trunks couple less to their neighbours. It also keeps the two trees together: the ``core_clk`` and ``cfg_clk`` means stand 23 ps apart with the rule and 134 ps apart without it, where the requirement allows 150. Setup at slow is 89 ps better. The router pays with more violations to clear, one more antenna round and 0.08% more wire.
 
 Detailed route
 --------------

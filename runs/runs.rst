@@ -276,3 +276,43 @@ Every run that decided something is listed here, newest last. Timing is at the s
      - 0
      - 40,741 cells, 61.8% utilization
      - ``eco1.rst``
+   * - Jericho-PKE4, placement
+     - ee75eb2, four elements
+     - placement
+     - -0.027
+     - -0.027
+     - -0.284
+     -
+     -
+     - 1,151,412, 59.9%
+     - ``pke4.rst``
+   * - Jericho-PKE4, clock trees
+     - f3205a8
+     - clock tree, trunk rule, spares
+     - +0.055
+     - 0
+     - +0.035
+     -
+     -
+     - 1,200,270, 62.4%
+     - ``pke4.rst``
+   * - Jericho-PKE4, global route
+     - f3205a8
+     - global route
+     - -0.223
+     - -1.306
+     - +0.057
+     - 0
+     -
+     - 1,203,331, 62.6%
+     - ``pke4.rst``
+   * - Jericho-PKE4, global route without the trunk rule
+     - d99fba6 tree database, rule taken off (``make pke4_trunk_rule_cost``)
+     - global route
+     - -0.249
+     - -1.445
+     - +0.059
+     - 0
+     -
+     - 1,203,538, 62.6%
+     - ``pke4.rst``

@@ -1,10 +1,37 @@
 # Jericho-PKE
 
-Jericho-PKE is a residue-checked Montgomery exponentiation engine for RSA moduli of 1024 to 4096 bits, hardened as one flat block on IHP SG13G2 at 133 MHz with six SRAM macros. Every limb step of every multiply is checked modulo 255, and a failed check replays the affected pass from the idle product bank. Release 1.1 adds a lock on the checker's fault injection, made as an ECO on the routed database of release 1.0.
+Jericho-PKE is a residue-checked Montgomery exponentiation engine for RSA moduli of 1024 to 4096 bits, hardened as one flat block on IHP SG13G2 at 133 MHz with six SRAM macros. Every limb step of every multiply is checked modulo 255, and a failed check replays the affected pass from the idle product bank. Release 1.1 adds a lock on the checker's fault injection, made as an ECO on the routed database of release 1.0. Release 2.0 adds Jericho-PKE4, the same block with four elements, for hosts that need a 2048-bit multiply within 4,500 cycles as it stands.
 
 ![Routed layout: macro strips north and south, exponent macro west, operand macro east](doc/layout_route.png)
 
 The routed design of release 1.0 (f89b05c, frozen RTL 1f2f485) after its eco stage (`make picture_route`). The north strip holds the modulus and ladder memories, the south strip the two product banks, the turned exponent memory sits on the west edge and the operand memory stands upright on the east edge, pins facing west, with the element chain in the band between them. `doc/layout_place.png` shows the same design placed.
+
+## Release 2.0: Jericho-PKE4
+
+Jericho-PKE4 is release 1.1 built with four elements, the count that the specification plans, where releases 1.0 and 1.1 have three. It has the same top module, ports, registers and modes, LOCK included, and CONFIG reports four elements. `pke4/sources.sh` writes its sources under `build/pke4/src` from the locked `rtl/` and `tb/` with ECO 1's patches, and stops if its edit changes nothing. Its stages are the files in `pke4/`, which call the release's stage scripts where the step is the same, and it is signed off by `signoff/jericho_pke4.toml` against its own locked limits. The flow files that build releases 1.0 and 1.1 are unchanged (`git diff c265b77 -- flow eco/eco1/*.tcl eco/eco1/*.patch` is empty), and `make signoff` compares their rebuilt final DEF and netlist with the checksums in `signoff/release_checksums.txt`.
+
+PKE4_STATUS
+
+`doc/pke4_place.png` and `doc/pke4_route.png` show its layout placed and routed, with the release's arrangement in the larger outline.
+
+| Target (specification) | Jericho-PKE4 | Release 1.0 |
+|---|---|---|
+| Elements, 2048-bit multiply at most 4,500 cycles unscaled | 4 elements, 4,440 cycles | 3 elements, 5,902 cycles (4,426.5 scaled) |
+| Identical cycle counts for the two 1024-bit workload jobs | 23,656 and 23,656 | 31,408 and 31,408 |
+| About 30,000 placed cells, ceiling 60,000 | PKE4_CELLS | 40,720 placed, 33,059 logic |
+| Outline at 53% starting utilization, width 1.6 x height | core 1,754.40 x 1,096.20 um (1,923,173 um2), die 1,774.56 x 1,118.88 um; start 52.7%, PKE4_UTIL after routing | core 1,675.68 x 1,047.06 um, 61.8% after routing |
+| 133 MHz at every corner with OCV, both modes | PKE4_TIMING | setup +0.167 ns, hold +0.058 ns |
+| Power at typical, workload | PKE4_POWER | 63.6 mW |
+| Static IR drop within 3% per rail | PKE4_IR | 0.064% |
+| Signals on Metal1 to Metal5, nothing on TopMetal2, DRC 0 and LVS | PKE4_LAYOUT | DRC 0, LVS clean |
+
+The derivative also takes the flow changes that release 1.0's records call for and that a released database cannot take (`runs/pke4.rst`):
+
+- The tree stage hangs every register on a leaf buffer (51 registers that the tree builder left on trunk nets), cuts clock nets over eight loads, routes all 325 trunk nets on a rule at twice each layer's spacing, and places 68 clusters of spare cells (476 cells, 1.0%) in free sites after the chains and trees.
+- Every repair round after detailed routing is an ECO, which routes again only the nets whose pins changed. The router routes again every net on a non-default rule in each run, which is what moved 32 clock nets in ECO 1, so the rounds hold the rule off the kept nets while they route.
+- Each change has an own check with a spoiled input that it rejects: `make pke4_check_trunk_registers pke4_check_trunk_rule pke4_check_spares pke4_check_clock_wires pke4_checks_negative`.
+
+To build its views, run `make pke4_gds`, then `make views_pke4`: they land in `build/views_pke4` with the spare-cell list `jericho_pke_spares.txt` (`doc/integration.rst`).
 
 ## Release 1.1
 
@@ -79,16 +106,21 @@ The targets of release 1.0 against its own run. Every figure comes from the rele
 | `make cts grt` | Clock trees with setup and hold repair, then global routing with repair and antenna diodes |
 | `make route eco final gds` | Detailed routing on Metal1 to Metal5, repair on the routed layout (one full round, then ECO rounds on parasitics extracted from a copy), the final database, DEF and netlist, and the GDS streamed by KLayout |
 | `make views` | The hand-off views of release 1.1 in `build/views` from the ECO's layout (`make views_1.0`: release 1.0's in `build/views_1.0`): GDS, abstract LEF, Liberty at slow and fast, SPEF, netlist, constraints with every budget as a number, pin map and scan chains, checked by `make check_views` (`doc/integration.rst`) |
-| `make signoff` | Builds release 1.0 up to the GDS and ECO 1 on its final database, runs the project's own checks and their negative tests on both layouts, then `signoff run` of both configurations in both modes, side by side; `SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv` |
+| `make signoff` | Builds release 1.0 and the derivative side by side up to the GDS and ECO 1 on release 1.0's final database, compares the rebuilt releases with their committed checksums, runs the project's own checks and their negative tests on all three layouts, then `signoff run` of the three configurations in both modes, side by side; `SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv` |
 | `make eco1_sources eco1_synth eco1 eco1_gds` | ECO 1: the patched RTL and testbench under `build/eco1/src`, their synthesis by the release's settings, the ECO on release 1.0's final database, and its GDS |
 | `make eco1_bench eco1_mutants` | `signoff` on the patched sources: lock, design and bench, then coverage and mutants |
 | `make own_checks_1.0 own_checks_eco1` | The project's own checks alone, on release 1.0's or the ECO's layout: scan shift, four-state reset, carry loop, clock trees, utilization, TopMetal2, hand-off views |
+| `make pke4_sources pke4_synth pke4_place pke4_cts pke4_grt pke4_route pke4_eco pke4_final pke4_gds` | Jericho-PKE4: its sources under `build/pke4/src`, synthesis by the release's settings, and its stages into `build/pke4` |
+| `make pke4_bench pke4_mutants pke4_early pke4_check_floorplan` | `signoff` on the derivative's sources, its early run and its floorplan check on the placed database |
+| `make own_checks_pke4` | The release's own checks on the derivative's layout, with its four flow checks and their spoiled inputs |
+| `make views_pke4` | The derivative's hand-off views and spare-cell list in `build/views_pke4` |
+| `make pke4_trunk_rule_cost pke4_trunk_rule_routed_cost` | The global route, and then the detailed route and extracted timing, of a copy without the trunk rule, beside the derivative's (`runs/pke4.rst`) |
 | `make elements` | Runs the testbench at NUM_ELEMENTS 4 and 5 against the cycle formula and the scaled limit (outside CI, about 2 minutes; `runs/element-count.rst`) |
-| `make picture` | Writes `doc/layout_place.png` from the placed database (`make picture_eco1`: `doc/layout_eco1.png`) |
+| `make picture` | Writes `doc/layout_place.png` from the placed database (`make picture_eco1`: `doc/layout_eco1.png`; `make pke4_picture pke4_picture_route`: `doc/pke4_place.png`, `doc/pke4_route.png`) |
 | `make check_floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 
-CI runs `.ci/run`: the model tests, `signoff` on the sources (lock, design, bench, coverage and mutants), `signoff` on the ECO's patched sources (lock, design, bench and coverage), placement with its floorplan check and negative test, and `make early`. `make signoff` runs outside CI. From an empty build folder at THREADS=8 it took 2 h 51 min for the release: 95 minutes to the GDS (detailed routing 30, the eco stage 47), the own checks, and `signoff`, whose DRC decks alone took 67 minutes.
+CI runs `.ci/run`: the model tests, `signoff` on the sources (lock, design, bench, coverage and mutants), `signoff` on the ECO's and the derivative's sources (lock, design, bench and coverage), the placement of the release and of the derivative with their floorplan checks, the release's negative test, and both early runs. A dry run in a clean clone with an empty HOME took 658 s (d99fba6). The derivative's mutants run outside CI (`make pke4_mutants`), since they take eight minutes. `make signoff` runs outside CI. From an empty build folder at THREADS=8 it took 2 h 51 min for the release: 95 minutes to the GDS (detailed routing 30, the eco stage 47), the own checks, and `signoff`, whose DRC decks alone took 67 minutes.
 
 Required tools: `signoff` (the sign-off command of this machine), OpenROAD with OpenSTA, Yosys with its built-in Slang frontend, Verilator 5, Icarus Verilog 13 or later (`make signoff` only), KLayout with its Python module in `$PYTHON_EXE`, OpenROAD-flow-scripts in `$FLOW_HOME` and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs Debian's `rumur`.
 
@@ -103,6 +135,7 @@ Required tools: `signoff` (the sign-off command of this machine), OpenROAD with 
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | Synthesis settings and the OpenROAD stages |
 | `eco/` | ECO 1: RTL and testbench patches, the ECO scripts and their make rules |
+| `pke4/` | Jericho-PKE4: the script that writes its sources, its design description, stages, own checks and make rules |
 | `scripts/` | Floorplan and scan checks, gate-level scan and four-state simulations, layout reports |
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `doc/` | Specification, interface, integration notes, design review, models |
