@@ -31,8 +31,19 @@ proc route_again {violations_file antennas_file} {
   return $rounds
 }
 
+# Run one round in this session
+# Each round reads the last round's database in a session of its own. In
+# one session the second round's setup repair built buffer trees on the
+# first round's partial global routes and stopped (RSZ-0074), also with
+# the global routes cleared between the rounds.
+set round $::env(ECO_ROUND)
+if {$round == 1} {
+  set start $flow_build/route.odb
+} else {
+  set start $flow_build/eco_round[expr {$round - 1}].odb
+}
 set ::clock_tree_built 1
-read_design $flow_build/route.odb
+read_design $start
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -41,18 +52,22 @@ set block [ord::get_db_block]
 # stage left no register on a trunk net, so no round buffers a clock net.
 set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 */sg13g2_dfrbp_2 */sg13g2_sdf* */sg13g2_df* */sg13g2_dlh* */sg13g2_dll*}]
 
-# ECO rounds until an extracted copy leaves nothing to repair, four at most
-# Each round repairs with the clock nets held, legalizes only new and
-# resized cells and routes only the nets whose pins changed or moved.
-set summary [open $flow_build/eco_timing.txt w]
-puts $summary "Repair on the routed layout by ECO rounds, extracted parasitics at maximum RC"
-set clean 0
-for {set round 1} {$round <= 4 && !$clean} {incr round} {
-  # Drop the last round's global routes
-  # They cover only the nets that it routed, and repair would build its
-  # buffer trees on them (RSZ-0074 on the second round).
-  grt::clear
-  set clean [repair_incremental $round $summary]
+# Repair what an extracted copy still misses
+# The round holds the clock nets, legalizes only new and resized cells and
+# routes only the nets whose pins changed or moved. A round whose copy
+# leaves nothing to repair changes nothing and writes the final database,
+# as does the fifth round after its repair.
+if {$round == 1} {
+  set summary [open $flow_build/eco_timing.txt w]
+  puts $summary "Repair on the routed layout by ECO rounds, extracted parasitics at maximum RC"
+} else {
+  set summary [open $flow_build/eco_timing.txt a]
+}
+set clean [repair_incremental $round $summary]
+if {!$clean && $round < 5} {
+  write_db $flow_build/eco_round$round.odb
+  close $summary
+  exit
 }
 if {!$clean} {
   extract_copy $flow_build/eco_after.spef

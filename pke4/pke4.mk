@@ -87,8 +87,20 @@ $(PKE4_BUILD)/grt.odb: $(PKE4_BUILD)/cts.odb $(STAGE_COMMON) $(FLOW_DIR)/route.t
 $(PKE4_BUILD)/route.odb: $(PKE4_BUILD)/grt.odb $(STAGE_COMMON) $(FLOW_DIR)/detail_route.tcl
 	$(call pke4_stage,route,flow/detail_route.tcl,$(ROUTE_THREADS))
 
+# ECO rounds, each in a session of its own, until one leaves nothing to
+# repair, five at most. The last round writes eco.odb.
+PKE4_ECO_ROUNDS = rm -f $(PKE4_BUILD)/eco.odb $(PKE4_BUILD)/eco_round*.odb \
+	  && for round in 1 2 3 4 5; do \
+	    ECO_ROUND=$$round openroad -no_init -no_splash -threads $(ROUTE_THREADS) -log $(PKE4_BUILD)/logs/eco_round$$round.log \
+	      -exit pke4/eco.tcl || exit 1; \
+	    if [ -f $(PKE4_BUILD)/eco.odb ]; then break; fi; \
+	  done && test -f $(PKE4_BUILD)/eco.odb
+
 $(PKE4_BUILD)/eco.odb: $(PKE4_BUILD)/route.odb $(STAGE_COMMON) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco_round.tcl $(PKE4_DIR)/eco.tcl
-	$(call pke4_stage,eco,pke4/eco.tcl,$(ROUTE_THREADS))
+	@mkdir -p $(PKE4_BUILD)/logs
+	$(call content_stage,pke4_eco,cd $(PROJECT_DIR) && export FLOW_BUILD=$(PKE4_BUILD) FLOW_THREADS=$(ROUTE_THREADS) \
+	  && /usr/bin/time -f "pke4_eco %e s %M kB" -o $(PKE4_BUILD)/logs/eco.time bash -c '$(PKE4_ECO_ROUNDS)' \
+	  && cat $(PKE4_BUILD)/logs/eco.time)
 
 $(PKE4_BUILD)/final.odb: $(PKE4_BUILD)/eco.odb $(STAGE_COMMON) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/final.tcl
 	$(call pke4_stage,final,flow/final.tcl,$(ROUTE_THREADS))

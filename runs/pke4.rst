@@ -174,3 +174,27 @@ ECO 1 left the pin-access vias of 32 clock nets moved, far from its change. The 
    ECO 1 (release 1.1): check_clock_wires: FAIL, 33 of 1040 clock nets have other wires
 
 The router stores a kept wire anew, in another order and without the TAPER marks of its default-width segments, so ``pke4/check_clock_wires.py`` compares each net's sorted shapes rather than its text. The derivative's eco stage therefore takes the rule off every net that keeps its wire while it routes, and puts it back after (``pke4/eco.tcl``). A signal net that a round routes again can then pass a trunk at single spacing. That is not counted.
+
+ECO rounds
+----------
+
+``pke4/eco.tcl`` runs only ECO rounds, from the first: each extracts a copy in a session of its own, repairs slew, load, setup and hold with the clock nets held and every register at its size, legalizes only new and resized cells, and routes only the nets whose pins changed, with the trunk rules held off the kept nets. Rounds go on until a copy has 20 ps of setup and hold and no slew, load or fanout miss, four at most.
+
+.. code-block:: text
+
+   round 1, before: worst setup slack at slow -0.008 ns
+   round 1, before: worst hold slack at fast 0.027 ns
+   round 1, before: slew misses 10, load misses 0, fanout misses 6
+   round 1: cells changed 56, nets changed 145, clock nets changed 0
+   round 1: router violations 0, antenna repair rounds 1
+   round 2, before: worst setup slack at slow 0.013 ns
+   round 2, before: worst hold slack at fast 0.050 ns
+   round 2, before: slew misses 7, load misses 0, fanout misses 0
+
+The first version stopped in the second round's repair:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place16785/X' and net 'net16784' at grid (946800, 478800): found route to 1 pins, expected 4
+
+The first round's global route had routed only the nets without a detailed wire, and the second round's setup repair then built buffer trees on those partial routes. Clearing the global routes between the rounds (``grt::clear``) stopped at the same net. The same repair, in a session that reads the routed database afresh, estimates the nets that it changes from placement, as the first round did. Each round now runs in an OpenROAD session of its own, reads the last round's database and writes its own, and the fifth writes ``eco.odb`` whatever it leaves.

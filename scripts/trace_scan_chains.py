@@ -15,6 +15,8 @@ CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_\d+$")
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+$")
 SEQUENTIAL = re.compile(r"sg13g2_(s?df|dl[hl])\w+$")
 OUTPUT_GATE = re.compile(r"scan_out_gate_(\d+)$")
+SPARE_FLOP = re.compile(r"spare_\d+_flop$")
+TIE = re.compile(r"sg13g2_tie(lo|hi)$")
 
 
 def forward(connectivity, net, depth=0):
@@ -78,6 +80,12 @@ def clock_source(connectivity, flop):
         else:
             raise NetlistError(f"clock of {flop} comes from {cell} {name}")
     raise NetlistError(f"clock of {flop} reaches no port")
+
+
+def tied_clock(connectivity, flop):
+    """Tell whether a flop's clock pin is driven by a tie cell."""
+    driver = connectivity.drivers.get(connectivity.net(flop, "CLK"))
+    return driver is not None and driver[0] != "assign" and TIE.match(connectivity.cell(driver[0])) is not None
 
 
 def trace_chain(connectivity, index, visited):
@@ -155,6 +163,13 @@ def main():
         # Check that scan is full
         sequential = [name for name, (cell, _) in netlist.instances.items() if SEQUENTIAL.match(cell)]
         outside = sorted(set(sequential) - visited)
+
+        # Set aside spare flops, which stand on no chain with their clock tied
+        spares = [name for name in outside if SPARE_FLOP.match(name) and tied_clock(connectivity, name)]
+        if spares:
+            print(f"trace_scan_chains: {len(spares)} spare flops with a tied clock, on no chain")
+            sequential = [name for name in sequential if name not in spares]
+            outside = [name for name in outside if name not in spares]
         print(f"trace_scan_chains: {len(visited)} of {len(sequential)} flops on the chains")
         if outside:
             raise NetlistError(f"{len(outside)} flops on no chain, first {outside[:4]}")

@@ -151,11 +151,15 @@ The operand memory stands upright against the east edge since b401fe4, which too
 
 Release 1.1 (ECO 1) adds the fault-injection lock on release 1.0's routed database: patches in `eco/eco1/`, 21 cells placed in free sites with no cell of the release moved, 52 nets routed again, `signoff/jericho_pke_eco1.toml` with its `[frozen]` table and goals (`runs/eco1.rst`).
 
-Open: `signoff/pending` is empty, and one aim of ECO 1 is not met. Routing the changed nets also moved pin-access vias of 53 nets that the ECO did not change, 32 of them clock nets, at pins far from the change, so not every clock wire of release 1.0 is kept. The clock trees' cells, places and sinks are kept but for the one new sink (`frozen` keeps `clock_tree`), and timing moved by 1 ps at most. Three ways of holding those wires as special nets left 19 to 22 router violations at the new cells' pins (`runs/eco1.rst`).
+Release 2.0 adds Jericho-PKE4 (`runs/pke4.rst`): its sources from the locked RTL and testbench with ECO 1's patches, an outline from its first synthesis by the release's rule, the release's floorplan in that outline, a tree stage that hangs every register on a leaf buffer, routes the trunks at double spacing and places spare cells, ECO-only repair rounds that keep every clock wire, and own checks for each of these with spoiled inputs. The release's flow files are unchanged, and the rebuilt releases are held to committed checksums.
+
+PKE4_OPEN
+
+Open for releases 1.0 and 1.1: `signoff/pending` is empty, and one aim of ECO 1 is not met. Routing the changed nets also moved pin-access vias of 53 nets that the ECO did not change, 32 of them clock nets, at pins far from the change, so not every clock wire of release 1.0 is kept. The cause is now known: the detailed router routes again every net on a non-default rule in each run, and a second run on release 1.0's unchanged database moved the same 32 clock nets (`runs/pke4.rst`). The clock trees' cells, places and sinks are kept but for the one new sink (`frozen` keeps `clock_tree`), and timing moved by 1 ps at most. Three ways of holding those wires as special nets left 19 to 22 router violations at the new cells' pins (`runs/eco1.rst`).
 
 Known weak points:
-- The eco stage's first round still routes every net again, the clock nets too, since the router does not join the trunk-register buffers to kept trunk wires. On this layout it left hold at -0.017 ns, which the ECO round after it repaired (+0.052 ns) without touching a clock net. A trial that buffers the trunk registers in the tree stage and makes every eco round an ECO round passed slack, electrical and clocks at setup +0.090 ns, but has not run the full sign-off (`runs/routing.rst`).
-- The tree builder leaves registers on clock trunk nets (36 on this layout), which the eco stage buffers one by one.
+- Release 1.0's eco stage's first round routes every net again, the clock nets too, since the router does not join the trunk-register buffers to kept trunk wires. On this layout it left hold at -0.017 ns, which the ECO round after it repaired (+0.052 ns) without touching a clock net. Jericho-PKE4 buffers the trunk registers in its tree stage and repairs by ECO rounds only.
+- Release 1.0's tree builder leaves registers on clock trunk nets (36 on this layout), which its eco stage buffers one by one.
 - Capture registers are moved beside their SRAM pins before legalization, which may push one away again in a crowded row (worst 59 um from its pin after placement of this layout, `runs/floorplan.rst`).
 - Five elements miss the scaled 2048-bit multiply limit by 48 cycles (3,648 against 3,600), as the cycle formula predicts; four elements meet it. At four and five elements only the RTL testbench has run (`make elements`), not synthesis, gate-level simulation, coverage or mutants.
 - The four-state simulation resets the netlist and reads two registers. It runs no job, so X on the memory and compute paths after a START is not checked.
