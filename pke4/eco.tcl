@@ -63,6 +63,16 @@ if {$round == 1} {
 } else {
   set summary [open $flow_build/eco_timing.txt a]
 }
+# Drop the guides of the last round's global route
+# The database keeps them, and repair takes them for global routes. After a
+# round they miss the pins of the cells that it added, and the next repair
+# stopped on them (RSZ-0074) or crashed. Repair then estimates the nets that
+# it changes from placement, and the round's own global route guides them.
+if {$round > 1} {
+  foreach net [$block getNets] {
+    $net clearGuides
+  }
+}
 set clean [repair_incremental $round $summary]
 if {!$clean && $round < 5} {
   write_db $flow_build/eco_round$round.odb
