@@ -7,15 +7,44 @@ import sys
 
 
 def geometry(routing):
-    """Return a net's wire segments and vias, sorted, without TAPER marks
+    """Return a net's shapes, sorted, with collinear wire pieces merged
 
-    The router writes the segments of a wire in the order that it stores
-    them, and marks with TAPER those that take the default width on a net
-    with a non-default rule. Both change when a wire is stored again, while
-    the shapes stay the same, so the comparison uses the sorted shapes.
+    The router writes the pieces of a wire in the order that it stores them,
+    may split one straight wire in two, and marks with TAPER the pieces that
+    take the default width on a net with a non-default rule. All three
+    change when a wire is stored again while the shapes stay the same, so
+    the comparison uses the merged and sorted shapes.
     """
-    segments = routing.replace("+ ROUTED ", "").split(" NEW ")
-    return sorted(" ".join(segment.replace(" TAPER", "").split()) for segment in segments)
+    wires = {}
+    others = []
+    for piece in routing.replace("+ ROUTED ", "").split(" NEW "):
+        words = piece.replace(" TAPER", "").split()
+        text = " ".join(words)
+        match = re.fullmatch(r"(\S+) \( (\d+) (\d+) \) \( (\S+) (\S+) \)", text)
+        if not match:
+            others.append(text)
+            continue
+        layer, x1, y1, x2, y2 = match.groups()
+        x2 = x1 if x2 == "*" else x2
+        y2 = y1 if y2 == "*" else y2
+        x1, y1, x2, y2 = int(x1), int(y1), int(x2), int(y2)
+        if x1 == x2:
+            wires.setdefault((layer, "x", x1), []).append((min(y1, y2), max(y1, y2)))
+        elif y1 == y2:
+            wires.setdefault((layer, "y", y1), []).append((min(x1, x2), max(x1, x2)))
+        else:
+            others.append(text)
+    shapes = list(others)
+    for (layer, axis, position), spans in wires.items():
+        spans.sort()
+        merged = [list(spans[0])]
+        for low, high in spans[1:]:
+            if low <= merged[-1][1]:
+                merged[-1][1] = max(merged[-1][1], high)
+            else:
+                merged.append([low, high])
+        shapes.extend(f"{layer} {axis}={position} {low}-{high}" for low, high in merged)
+    return sorted(shapes)
 
 
 def clock_nets(path):

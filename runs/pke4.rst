@@ -198,3 +198,21 @@ The first version stopped in the second round's repair:
    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place16785/X' and net 'net16784' at grid (946800, 478800): found route to 1 pins, expected 4
 
 The first round's global route had routed only the nets without a detailed wire, and the second round's setup repair then built buffer trees on those partial routes. Clearing the global routes between the rounds (``grt::clear``) stopped at the same net. The same repair, in a session that reads the routed database afresh, estimates the nets that it changes from placement, as the first round did. Each round now runs in an OpenROAD session of its own, reads the last round's database and writes its own, and the fifth writes ``eco.odb`` whatever it leaves.
+
+In its own session the second round crashed in setup repair, first in a pin swap and, with swaps left out, in a buffer move:
+
+.. code-block:: text
+
+   Signal 11 received
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+    3# odb::dbITerm::disconnect()
+    4# rsz::SwapPinsMove::swapPins(...)
+
+   Signal 11 received
+    2# grt::GlobalRouter::getPinGridPositions(odb::dbNet*)
+    3# rsz::Resizer::makeBufferedNetGroute(sta::Pin const*, sta::Scene const*)
+    5# rsz::Rebuffer::rebufferPin(sta::Pin const*)
+
+After ``read_spef`` the resizer builds its buffer trees from global routes, and after the first round these are the stored guides of the nets that it routed, which miss the pins of the new cells. Clearing the stored guides before the round did not change that. The first round never reached a buffer move, and the release's later rounds had complete guides from their first round's full global route. The derivative's rounds therefore repair setup by sizing alone (``pke4/eco.tcl`` wraps ``repair_timing``), while slew, load and hold repair still insert buffers.
+
+Clock wires after the first round, compared with ``route.odb`` by ``pke4/check_clock_wires.py``: one trunk net of 1,211 clock nets, ``clknet_leaf_3_core_clk`` (``core_clk`` to the clock gates of element 3 and two SRAMs), has another route, a few tracks off along its whole length. Its rule was held off like the others, and it has no new pin. Why the router routed it again was not traced. Without the held rules the release's case moved 32 nets.
