@@ -63,18 +63,20 @@ if {$round == 1} {
 } else {
   set summary [open $flow_build/eco_timing.txt a]
 }
-# Repair setup by sizing alone
+# Repair setup by sizing alone after the first round
 # After read_spef the resizer takes the stored global routes for its
 # buffer trees. In the second round a pin swap crashed OpenROAD (signal 11
 # in grt::GlobalRouter::addDirtyNet, from dbITerm::disconnect), and without
 # swaps a buffer move crashed in grt::GlobalRouter::getPinGridPositions.
-rename repair_timing release_repair_timing
-proc repair_timing {args} {
-  set position [lsearch -exact $args -sequence]
-  if {$position >= 0} {
-    lset args $position+1 sizeup
+if {$round > 1} {
+  rename repair_timing release_repair_timing
+  proc repair_timing {args} {
+    set position [lsearch -exact $args -sequence]
+    if {$position >= 0} {
+      lset args $position+1 sizeup
+    }
+    return [release_repair_timing {*}$args]
   }
-  return [release_repair_timing {*}$args]
 }
 
 # Drop the guides of the last round's global route
