@@ -64,10 +64,10 @@ if {$round == 1} {
   set summary [open $flow_build/eco_timing.txt a]
 }
 # Repair setup by sizing alone after the first round
-# After read_spef the resizer takes the stored global routes for its
-# buffer trees. In the second round a pin swap crashed OpenROAD (signal 11
-# in grt::GlobalRouter::addDirtyNet, from dbITerm::disconnect), and without
-# swaps a buffer move crashed in grt::GlobalRouter::getPinGridPositions.
+# After read_spef the resizer builds its buffer trees on the stored
+# global-route guides, which after the first round miss the pins of the
+# cells that it added. A second round stopped on them (RSZ-0074), and with
+# the guides cleared it crashed in the global router's callbacks.
 if {$round > 1} {
   rename repair_timing release_repair_timing
   proc repair_timing {args} {
@@ -79,16 +79,6 @@ if {$round > 1} {
   }
 }
 
-# Drop the guides of the last round's global route
-# The database keeps them, and repair takes them for global routes. After a
-# round they miss the pins of the cells that it added, and the next repair
-# stopped on them (RSZ-0074) or crashed. Repair then estimates the nets that
-# it changes from placement, and the round's own global route guides them.
-if {$round > 1} {
-  foreach net [$block getNets] {
-    $net clearGuides
-  }
-}
 set clean [repair_incremental $round $summary]
 if {!$clean && $round < 5} {
   write_db $flow_build/eco_round$round.odb
