@@ -111,7 +111,7 @@ Jericho-PKE4 (``signoff/jericho_pke4.toml``) was reviewed the same way against t
      - The release's throughput goal scales the 2048-bit multiply by the element count, and the bench checks the cycle formula for whatever count CONFIG reports. A derivative whose parameter edit silently failed, or whose design description named ``rtl/`` instead of its own copy, would run three elements at 5,902 cycles and pass every check.
      - serious
      - The derivative's limits hold ``bench_elements`` to exactly 4 and ``bench_mul2048_cycles`` to at most 4,500 unscaled, and ``pke4/sources.sh`` stops when its edit changes nothing.
-     - ``signoff run signoff/jericho_pke4.toml`` (4 elements, 4,440 cycles). The same goals on the release's three-element sources fail: 3 against at least 4, and 5,902 against at most 4,500 (``runs/pke4.rst``)
+     - ``signoff run signoff/jericho_pke4.toml --only lock,design,bench,coverage,mutants`` (4 elements, 4,440 cycles). The same goals on the release's three-element sources fail: 3 against at least 4, and 5,902 against at most 4,500 (``runs/pke4.rst``)
    * - D2
      - The only earlier four-element netlist held 41,066 buffers from the speed script, which the floorplan stage removes. An outline at 53% of it would start placement near 40%.
      - serious
@@ -126,7 +126,7 @@ Jericho-PKE4 (``signoff/jericho_pke4.toml``) was reviewed the same way against t
      - Spares placed during placement reach the scan stage, which stitches every scan flop into the chains, so a spare flop with its clock and data tied breaks its chain or has no clock to be chained under.
      - serious
      - Spares are placed at the end of the tree stage, after scan stitching and the trees, in free sites, with their inputs tied, on no chain and no clock net.
-     - ``make pke4_check_spares`` and its spoiled inputs, scan shift through all eight chains of the derivative's final netlist
+     - ``make pke4_check_spares`` and its spoiled inputs, scan shift through all eight chains of the derivative's netlist (so far the tree stage's, ``runs/pke4.rst``)
    * - D5
      - The size check allows synthesized logic cells up to 1.5 times the limit's cells, so a ceiling of 60,000 allows 90,000.
      - decision

@@ -273,7 +273,7 @@ Scan is full, with eight chains. Each runs on one clock, and the longest needs 7
 Jericho-PKE4
 ------------
 
-Jericho-PKE4 is the same block with four processing elements instead of three. It has the ports, registers, modes and constraints of release 1.1, LOCK included, and CONFIG reports four elements. A 2048-bit multiply takes 4,440 cycles and each 1024-bit exponentiation of the workload 23,656. ``make views_pke4`` writes its views from the layout in ``build/pke4`` to ``build/views_pke4``, checks them with ``check_views`` and adds the list of spare cells. Build the layout first with ``make pke4_gds``.
+Jericho-PKE4 is the same block with four processing elements instead of three. It has the ports, registers, modes and constraints of release 1.1, LOCK included, and CONFIG reports four elements. A 2048-bit multiply takes 4,440 cycles and each 1024-bit exponentiation of the workload 23,656. ``make views_pke4`` will write its views from the layout in ``build/pke4`` to ``build/views_pke4``, check them with ``check_views`` and add the list of spare cells. The derivative has no final layout yet (``runs/pke4.rst``), so its views have not been written, and the figures below come from its placed, tree and routed databases.
 
 .. list-table::
    :header-rows: 1
@@ -297,15 +297,15 @@ Jericho-PKE4 is the same block with four processing elements instead of three. I
      - 35 a rail, 50.4 um apart, VDD from x = 47.88 um, VSS from x = 22.68 um
      - 33 a rail
    * - Power at typical, workload run
-     - PKE4_POWER
+     - not measured yet
      - 63.6 mW
    * - Static IR drop
-     - PKE4_IR
+     - not measured yet
      - 0.064%
 
-The pins keep their sides and order rules. West pins lie at y = 698.04 to 725.76 um, the result pins on the east edge at y = 213.36 to 241.08 um below ``u_mem_operand``, and the north and south pins from x = 1,263.36 um eastward, with ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]`` again at the far east end of the north side. The pin placer orders each group, so take the order from ``jericho_pke_pins.txt``.
+The pins keep their sides and order rules. On the placed layout the west pins lie at y = 698.04 to 725.76 um, the result pins on the east edge at y = 213.36 to 241.08 um below ``u_mem_operand``, and the north and south pins from x = 1,263.36 um eastward, with ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]`` again at the far east end of the north side. The pin placer orders each group, so take the order from ``jericho_pke_pins.txt``.
 
 Spare cells
 ~~~~~~~~~~~
 
-The layout holds 68 clusters of spare cells spread over the standard-cell area, 476 cells in all: in each, one ``sg13g2_inv_1``, ``sg13g2_buf_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21o_1``, ``sg13g2_mux2_1`` and scan flop ``sg13g2_sdfrbpq_1``, with three tie cells. Their inputs are tied low and the flop's RESET_B high, and their outputs are open. No spare is on a scan chain or a clock net, so a metal-only change that uses the flop must also connect its clock. ``jericho_pke_spares.txt`` lists each spare with its cell, lower-left corner and orientation. The spares appear in the netlist, the Liberty models do not see them, and they draw only leakage.
+The layout holds 68 clusters of spare cells spread over the standard-cell area, 476 cells in all: in each, one ``sg13g2_inv_1``, ``sg13g2_buf_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21o_1``, ``sg13g2_mux2_1`` and scan flop ``sg13g2_sdfrbpq_1``, with three tie cells. Their inputs are tied low and the flop's RESET_B high, and their outputs are open. No spare is on a scan chain or a clock net, so a metal-only change that uses the flop must also connect its clock. ``jericho_pke_spares.txt`` will list each spare with its cell, lower-left corner and orientation, as ``check_spares`` reads them from the final layout. The spares appear in the netlist, the Liberty models do not see them, and they draw only leakage.

@@ -32,10 +32,11 @@ proc route_again {violations_file antennas_file} {
 }
 
 # Run one round in this session
-# Each round reads the last round's database in a session of its own. In
-# one session the second round's setup repair built buffer trees on the
-# first round's partial global routes and stopped (RSZ-0074), also with
-# the global routes cleared between the rounds.
+# Each round reads the last round's database in a session of its own and
+# writes its own, so that a later round can be run again from it. In one
+# session the second round's setup repair built buffer trees on the first
+# round's partial global routes and stopped (RSZ-0074), also with the
+# global routes cleared between the rounds.
 set round $::env(ECO_ROUND)
 if {$round == 1} {
   set start $flow_build/route.odb
@@ -63,22 +64,6 @@ if {$round == 1} {
 } else {
   set summary [open $flow_build/eco_timing.txt a]
 }
-# Repair setup by sizing alone after the first round
-# After read_spef the resizer builds its buffer trees on the stored
-# global-route guides, which after the first round miss the pins of the
-# cells that it added. A second round stopped on them (RSZ-0074), and with
-# the guides cleared it crashed in the global router's callbacks.
-if {$round > 1} {
-  rename repair_timing release_repair_timing
-  proc repair_timing {args} {
-    set position [lsearch -exact $args -sequence]
-    if {$position >= 0} {
-      lset args $position+1 sizeup
-    }
-    return [release_repair_timing {*}$args]
-  }
-}
-
 set clean [repair_incremental $round $summary]
 if {!$clean && $round < 5} {
   write_db $flow_build/eco_round$round.odb

@@ -1,7 +1,7 @@
 Jericho-PKE4, the four-element derivative
 =========================================
 
-Jericho-PKE4 is release 1.1 at four elements. ``pke4/sources.sh`` copies the locked ``rtl/`` and ``tb/``, applies ECO 1's two patches and sets the top's default NUM_ELEMENTS to 4 in ``build/pke4/src``. It stops if the edit changes nothing or LOCK is missing. The derivative's stages are the files in ``pke4/``, and the release's stage scripts run unchanged where the step is the same (power grid, placement, global route, detailed route and the final stage). Every figure below comes from the build of commits ee75eb2 to d99fba6 in one build folder, at 4 threads for synthesis to the tree stage and 8 for routing, unless a row says otherwise.
+Jericho-PKE4 is release 1.1 at four elements. ``pke4/sources.sh`` copies the locked ``rtl/`` and ``tb/``, applies ECO 1's two patches and sets the top's default NUM_ELEMENTS to 4 in ``build/pke4/src``. It stops if the edit changes nothing or LOCK is missing. The derivative's stages are the files in ``pke4/``, and the release's stage scripts run unchanged where the step is the same (power grid, placement, global route, detailed route and the final stage). Every figure below comes from one build folder, at 4 threads for synthesis to the tree stage and 8 for routing, unless a row says otherwise. Synthesis, floorplan, power grid and placement were built by the scripts of ee75eb2, which later commits did not change. The tree stage, global route and detailed route were built again by those of f3205a8, after the spare tie nets were renamed, and the first ECO round by those of 93bf5c0, whose first round does what this version's does.
 
 Sources and the first synthesis
 -------------------------------
@@ -199,20 +199,53 @@ The first version stopped in the second round's repair:
 
 The first round's global route had routed only the nets without a detailed wire, and the second round's setup repair then built buffer trees on those partial routes. Clearing the global routes between the rounds (``grt::clear``) stopped at the same net. The same repair, in a session that reads the routed database afresh, estimates the nets that it changes from placement, as the first round did. Each round now runs in an OpenROAD session of its own, reads the last round's database and writes its own, and the fifth writes ``eco.odb`` whatever it leaves.
 
-In its own session the second round crashed in setup repair, first in a pin swap and, with swaps left out, in a buffer move:
+In its own session the second round still failed, in setup repair, each time it changed a cell. Three attempts ran from the first round's database:
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
 
-   Signal 11 received
-    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
-    3# odb::dbITerm::disconnect()
-    4# rsz::SwapPinsMove::swapPins(...)
+   * - Second round
+     - Outcome
+   * - As the release's rounds, the stored global-route guides kept
+     - signal 11, the log cut off before it showed where
+   * - Stored guides cleared before the round
+     - signal 11 in a pin swap (``SwapPinsMove::swapPins``, ``dbITerm::disconnect``, ``GlobalRouter::addDirtyNet``), and with swaps left out in a buffer move (``Resizer::makeBufferedNetGroute``, ``GlobalRouter::getPinGridPositions``)
+   * - Setup repair by sizing alone, guides kept or cleared
+     - signal 11 in a size-up (``dbInst::swapMaster``, ``GRouteDbCbk::instItermsDirty``, ``GlobalRouter::addDirtyNet``)
 
-   Signal 11 received
-    2# grt::GlobalRouter::getPinGridPositions(odb::dbNet*)
-    3# rsz::Resizer::makeBufferedNetGroute(sta::Pin const*, sta::Scene const*)
-    5# rsz::Rebuffer::rebufferPin(sta::Pin const*)
-
-After ``read_spef`` the resizer builds its buffer trees from global routes, and after the first round these are the stored guides of the nets that it routed, which miss the pins of the new cells. Clearing the stored guides before the round did not change that. The first round never reached a buffer move, and the release's later rounds had complete guides from their first round's full global route. The derivative's rounds therefore repair setup by sizing alone (``pke4/eco.tcl`` wraps ``repair_timing``), while slew, load and hold repair still insert buffers.
+Slew repair in the same rounds resized one cell without harm, so the crash follows setup repair's use of the global router's data after ``read_spef``, not the change of a cell as such. The release's later rounds ran the same procedure after a first round that routed every net globally, so their guides covered every pin. This stays open: the derivative's eco stage does not complete, and there is no final layout of the derivative yet. Each round now writes its own database, so the second round can be run again from ``build/pke4/eco_round1.odb``. Two ways remain to be tried: giving the later rounds' setup repair complete guides for the nets that the first round changed, and repairing setup in the first round with a larger margin, so that the later rounds need only slew and hold repair, which did not crash.
 
 Clock wires after the first round, compared with ``route.odb`` by ``pke4/check_clock_wires.py``: one trunk net of 1,211 clock nets, ``clknet_leaf_3_core_clk`` (``core_clk`` to the clock gates of element 3 and two SRAMs), has another route, a few tracks off along its whole length. Its rule was held off like the others, and it has no new pin. Why the router routed it again was not traced. Without the held rules the release's case moved 32 nets.
+
+Checks run on the derivative
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Database
+     - Result
+   * - ``signoff --only lock,design,bench,coverage,mutants``
+     - generated sources
+     - pass: 4 elements, 4,440 cycles, 99.8% of lines, 99.0% of branches, 29 of 30 and 16 of 20 mutants
+   * - ``signoff --early``, ``pke4_check_floorplan``
+     - ``place.odb``
+     - pass
+   * - ``check_trunk_registers``, ``check_trunk_rule``, ``check_spares``
+     - ``cts.odb`` and ``eco_round1.odb``
+     - pass: 325 trunk nets on the rule, no register on one, 476 spares in 68 clusters, 1.00%
+   * - The same three checks on their spoiled copies (``pke4/spoil_checks.tcl``)
+     - ``cts.odb``
+     - each fails with its message: a register moved onto a trunk net, a trunk net without the rule, a spare flop spliced into a chain and another on a clock net
+   * - ``check_clock_wires``
+     - ``route.odb`` against ``eco_round1.odb``
+     - fail: 1 of 1,211 clock nets moved (above)
+   * - ``check_clock_wires`` on a copy with one clock wire moved by a track, ``release_checksums.sh`` on a list with one changed checksum
+     - release 1.0's final DEF, the committed list
+     - each fails, as it must
+   * - Scan shift through all eight chains, four-state reset
+     - netlist written from ``cts.odb``
+     - pass, the 68 spare flops set aside as on no chain with a tied clock
+
+Not run on the derivative, since it has no final layout: the own checks of the final layout (carry loop, clock trees, utilization, TopMetal2, views), ``make views_pke4``, and ``signoff`` on the layout (timing, electrical, power, IR drop, DRC, LVS and the rest). ``make signoff`` from an empty build folder has not run on this version.

@@ -10,7 +10,7 @@ The routed design of release 1.0 (f89b05c, frozen RTL 1f2f485) after its eco sta
 
 Jericho-PKE4 is release 1.1 built with four elements, the count that the specification plans, where releases 1.0 and 1.1 have three. It has the same top module, ports, registers and modes, LOCK included, and CONFIG reports four elements. `pke4/sources.sh` writes its sources under `build/pke4/src` from the locked `rtl/` and `tb/` with ECO 1's patches, and stops if its edit changes nothing. Its stages are the files in `pke4/`, which call the release's stage scripts where the step is the same, and it is signed off by `signoff/jericho_pke4.toml` against its own locked limits. The flow files that build releases 1.0 and 1.1 are unchanged (`git diff c265b77 -- flow eco/eco1/*.tcl eco/eco1/*.patch` is empty), and `make signoff` compares their rebuilt final DEF and netlist with the checksums in `signoff/release_checksums.txt`.
 
-PKE4_STATUS
+Release 2.0 is not signed off yet. The derivative is built from synthesis through detailed routing and the first repair round after it, in one build folder with the stage scripts of this version (`runs/pke4.rst`). The second repair round crashes OpenROAD in setup repair (signal 11 in the global router's callbacks), so the eco stage does not complete and there is no final layout, GDS, views or `signoff` run on a layout yet. Its sources pass `signoff` (lock, design, bench, coverage and mutants), its placement passes the floorplan check and `signoff --early`, and its tree, spare and trunk-rule checks pass on the tree and repair-round databases.
 
 `doc/pke4_place.png` and `doc/pke4_route.png` show its layout placed and routed, with the release's arrangement in the larger outline.
 
@@ -18,12 +18,12 @@ PKE4_STATUS
 |---|---|---|
 | Elements, 2048-bit multiply at most 4,500 cycles unscaled | 4 elements, 4,440 cycles | 3 elements, 5,902 cycles (4,426.5 scaled) |
 | Identical cycle counts for the two 1024-bit workload jobs | 23,656 and 23,656 | 31,408 and 31,408 |
-| About 30,000 placed cells, ceiling 60,000 | PKE4_CELLS | 40,720 placed, 33,059 logic |
-| Outline at 53% starting utilization, width 1.6 x height | core 1,754.40 x 1,096.20 um (1,923,173 um2), die 1,774.56 x 1,118.88 um; start 52.7%, PKE4_UTIL after routing | core 1,675.68 x 1,047.06 um, 61.8% after routing |
-| 133 MHz at every corner with OCV, both modes | PKE4_TIMING | setup +0.167 ns, hold +0.058 ns |
-| Power at typical, workload | PKE4_POWER | 63.6 mW |
-| Static IR drop within 3% per rail | PKE4_IR | 0.064% |
-| Signals on Metal1 to Metal5, nothing on TopMetal2, DRC 0 and LVS | PKE4_LAYOUT | DRC 0, LVS clean |
+| About 30,000 placed cells, ceiling 60,000 | 48,468 placed cells after the first repair round (476 spares and their 204 ties among them), 39,062 synthesized cells without buffers | 40,720 placed, 33,059 logic |
+| Outline at 53% starting utilization, width 1.6 x height | core 1,754.40 x 1,096.20 um (1,923,173 um2), die 1,774.56 x 1,118.88 um; start 52.7%, 62.6% at global route | core 1,675.68 x 1,047.06 um, 61.8% after routing |
+| 133 MHz at every corner with OCV, both modes | not signed off; after the first repair round the flow's extraction reads setup +0.013 ns at slow, hold +0.050 ns at fast and 7 slew misses | setup +0.167 ns, hold +0.058 ns |
+| Power at typical, workload | not measured | 63.6 mW |
+| Static IR drop within 3% per rail | not measured | 0.064% |
+| Signals on Metal1 to Metal5, nothing on TopMetal2, DRC 0 and LVS | detailed route with 0 violations on Metal2 to Metal5 guides; DRC and LVS not run | DRC 0, LVS clean |
 
 The derivative also takes the flow changes that release 1.0's records call for and that a released database cannot take (`runs/pke4.rst`):
 
@@ -31,7 +31,7 @@ The derivative also takes the flow changes that release 1.0's records call for a
 - Every repair round after detailed routing is an ECO, which routes again only the nets whose pins changed. The router routes again every net on a non-default rule in each run, which is what moved 32 clock nets in ECO 1, so the rounds hold the rule off the kept nets while they route.
 - Each change has an own check with a spoiled input that it rejects: `make pke4_check_trunk_registers pke4_check_trunk_rule pke4_check_spares pke4_check_clock_wires pke4_checks_negative`.
 
-To build its views, run `make pke4_gds`, then `make views_pke4`: they land in `build/views_pke4` with the spare-cell list `jericho_pke_spares.txt` (`doc/integration.rst`).
+Once the eco stage completes, `make pke4_gds` and then `make views_pke4` write the views to `build/views_pke4` with the spare-cell list `jericho_pke_spares.txt` (`doc/integration.rst`). Neither has run yet.
 
 ## Release 1.1
 
@@ -153,7 +153,11 @@ Release 1.1 (ECO 1) adds the fault-injection lock on release 1.0's routed databa
 
 Release 2.0 adds Jericho-PKE4 (`runs/pke4.rst`): its sources from the locked RTL and testbench with ECO 1's patches, an outline from its first synthesis by the release's rule, the release's floorplan in that outline, a tree stage that hangs every register on a leaf buffer, routes the trunks at double spacing and places spare cells, ECO-only repair rounds that keep every clock wire, and own checks for each of these with spoiled inputs. The release's flow files are unchanged, and the rebuilt releases are held to committed checksums.
 
-PKE4_OPEN
+Open for release 2.0 (`runs/pke4.rst`):
+- `jericho_pke4` is not signed off. The second ECO round crashes OpenROAD in setup repair, after a first round that left setup +0.013 ns, hold +0.050 ns and 7 slew misses by the flow's extraction. No final layout, GDS, views or layout sign-off exist for it, and `make signoff` of all three configurations from an empty build folder has not run on this version, so its time is not known.
+- The elements are not placed in columns from west to east. Regions that held each element's registers acted as fences that left the rest 158.8% of the remaining area (GPL-0301), and flat synthesis names no other cell by its element.
+- After the first ECO round one trunk net of 1,211 clock nets, `clknet_leaf_3_core_clk`, had another route although its rule was held off like the others (the release's case moved 32). The cause was not traced.
+- A signal net that an ECO round routes again does so with the trunk rules held off, so it may pass a trunk at single spacing. That is not counted.
 
 Open for releases 1.0 and 1.1: `signoff/pending` is empty, and one aim of ECO 1 is not met. Routing the changed nets also moved pin-access vias of 53 nets that the ECO did not change, 32 of them clock nets, at pins far from the change, so not every clock wire of release 1.0 is kept. The cause is now known: the detailed router routes again every net on a non-default rule in each run, and a second run on release 1.0's unchanged database moved the same 32 clock nets (`runs/pke4.rst`). The clock trees' cells, places and sinks are kept but for the one new sink (`frozen` keeps `clock_tree`), and timing moved by 1 ps at most. Three ways of holding those wires as special nets left 19 to 22 router violations at the new cells' pins (`runs/eco1.rst`).
 
