@@ -57,15 +57,31 @@ set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 *
 # The round holds the clock nets, legalizes only new and resized cells and
 # routes only the nets whose pins changed or moved. A round whose copy
 # leaves nothing to repair changes nothing and writes the final database,
-# as does the fifth round after its repair.
+# as does the third round after its repair.
 if {$round == 1} {
   set summary [open $flow_build/eco_timing.txt w]
   puts $summary "Repair on the routed layout by ECO rounds, extracted parasitics at maximum RC"
 } else {
   set summary [open $flow_build/eco_timing.txt a]
 }
+# Leave setup alone after the first round
+# In the later rounds every setup move that changed a cell crashed OpenROAD
+# (signal 11 in the global router's callbacks or guide reader, on guides
+# that miss the first round's new cells), while slew repair did not. Setup
+# must then hold from the first round's repair, and sign-off judges it.
+if {$round > 1} {
+  rename repair_timing release_repair_timing
+  proc repair_timing {args} {
+    if {"-setup" in $args} {
+      puts "Setup repair left out after the first round"
+      return
+    }
+    return [release_repair_timing {*}$args]
+  }
+}
+
 set clean [repair_incremental $round $summary]
-if {!$clean && $round < 5} {
+if {!$clean && $round < 3} {
   write_db $flow_build/eco_round$round.odb
   close $summary
   exit

@@ -88,9 +88,9 @@ $(PKE4_BUILD)/route.odb: $(PKE4_BUILD)/grt.odb $(STAGE_COMMON) $(FLOW_DIR)/detai
 	$(call pke4_stage,route,flow/detail_route.tcl,$(ROUTE_THREADS))
 
 # ECO rounds, each in a session of its own, until one leaves nothing to
-# repair, five at most. The last round writes eco.odb.
+# repair, three at most. The last round writes eco.odb.
 PKE4_ECO_ROUNDS = rm -f $(PKE4_BUILD)/eco.odb $(PKE4_BUILD)/eco_round*.odb \
-	  && for round in 1 2 3 4 5; do \
+	  && for round in 1 2 3; do \
 	    ECO_ROUND=$$round openroad -no_init -no_splash -threads $(ROUTE_THREADS) -log $(PKE4_BUILD)/logs/eco_round$$round.log \
 	      -exit pke4/eco.tcl || exit 1; \
 	    if [ -f $(PKE4_BUILD)/eco.odb ]; then break; fi; \
