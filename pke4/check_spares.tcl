@@ -53,7 +53,13 @@ foreach inst [$block getInsts] {
     lappend failures "$name may be removed by repair"
   }
   foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND}} continue
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne [$iterm getSigType]} {
+        lappend failures "[pin_name $iterm] is on no supply"
+      }
+      continue
+    }
     set net [$iterm getNet]
     if {[$iterm isOutputSignal]} {
       if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
@@ -67,6 +73,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The spares' tie cells need their supplies too
+foreach inst [$block getInsts] {
+  if {![string match spare_*_tie_* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne [$iterm getSigType])} {
+      lappend failures "[pin_name $iterm] is on no supply"
+    }
+  }
+}
+
 set kinds {}
 foreach {kind master inputs} $spare_kinds {
   lappend kinds $kind

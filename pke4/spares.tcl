@@ -50,7 +50,6 @@ proc make_spare_cluster {index x y} {
   foreach inst $cells {
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
-    $inst setDoNotTouch 1
   }
   return $cells
 }
@@ -123,8 +122,14 @@ proc place_spare_cells {share halo} {
   dict for {name status} $statuses {
     [$block findInst $name] setPlacementStatus $status
   }
+
+  # Join the supplies, then keep the spares from repair
+  # global_connect leaves the pins of a do-not-touch cell alone, so the
+  # spares are joined before they are marked.
+  global_connect
   foreach inst $spares {
     $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
   }
   puts [format "Placed %d spare clusters, %d cells with their ties, on a %d x %d grid, for %d logic cells" \
     $wanted [llength $spares] $columns $rows $logic_cells]

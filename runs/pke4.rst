@@ -1,7 +1,7 @@
 Jericho-PKE4, the four-element derivative
 =========================================
 
-Jericho-PKE4 is release 1.1 at four elements. ``pke4/sources.sh`` copies the locked ``rtl/`` and ``tb/``, applies ECO 1's two patches and sets the top's default NUM_ELEMENTS to 4 in ``build/pke4/src``. It stops if the edit changes nothing or LOCK is missing. The derivative's stages are the files in ``pke4/``, and the release's stage scripts run unchanged where the step is the same (power grid, placement, global route, detailed route and the final stage). Every figure below comes from one build folder, at 4 threads for synthesis to the tree stage and 8 for routing, unless a row says otherwise. Synthesis, floorplan, power grid and placement were built by the scripts of ee75eb2, which later commits did not change. The tree stage, global route and detailed route were built again by those of f3205a8, after the spare tie nets were renamed, and the first ECO round by those of 93bf5c0, whose first round does what this version's does.
+Jericho-PKE4 is release 1.1 at four elements. ``pke4/sources.sh`` copies the locked ``rtl/`` and ``tb/``, applies ECO 1's two patches and sets the top's default NUM_ELEMENTS to 4 in ``build/pke4/src``. It stops if the edit changes nothing or LOCK is missing. The derivative's stages are the files in ``pke4/``, and the release's stage scripts run unchanged where the step is the same (power grid, placement, global route, detailed route and the final stage). Every figure below comes from one build folder, at 4 threads for synthesis to the tree stage and 8 for routing, unless a row says otherwise. Synthesis, floorplan, power grid and placement were built by the scripts of ee75eb2, which later commits did not change. The tree stage, global route and detailed route were built again by those of f3205a8, after the spare tie nets were renamed, the first ECO round by those of 93bf5c0, whose first round does what this version's does, and the second and third rounds, the final stage and the GDS by those of 606617c.
 
 Sources and the first synthesis
 -------------------------------
@@ -213,7 +213,20 @@ In its own session the second round still failed, in setup repair, each time it 
    * - Setup repair by sizing alone, guides kept or cleared
      - signal 11 in a size-up (``dbInst::swapMaster``, ``GRouteDbCbk::instItermsDirty``, ``GlobalRouter::addDirtyNet``)
 
-Slew repair in the same rounds resized one cell without harm, so the crash follows setup repair's use of the global router's data after ``read_spef``, not the change of a cell as such. The release's later rounds ran the same procedure after a first round that routed every net globally, so their guides covered every pin. This stays open: the derivative's eco stage does not complete, and there is no final layout of the derivative yet. Each round now writes its own database, so the second round can be run again from ``build/pke4/eco_round1.odb``. Two ways remain to be tried: giving the later rounds' setup repair complete guides for the nets that the first round changed, and repairing setup in the first round with a larger margin, so that the later rounds need only slew and hold repair, which did not crash.
+Slew repair in the same rounds resized one cell without harm, so the crash follows setup repair's use of the global router's data after ``read_spef``, not the change of a cell as such. The release's later rounds ran the same procedure after a first round that routed every net globally, so their guides covered every pin. The derivative's later rounds therefore leave setup repair out (``pke4/eco.tcl`` wraps ``repair_timing`` from the second round on), setup must hold from the first round, and the third round writes ``eco.odb`` whatever it finds. Giving the later rounds complete guides, so that they can repair setup again, is still to be done.
+
+With that, the rounds ran from the first round's database:
+
+.. code-block:: text
+
+   round 2: cells changed 1, nets changed 2, clock nets changed 0
+   round 2: router violations 0, antenna repair rounds 0
+   round 3, before: worst setup slack at slow 0.040 ns
+   round 3, before: worst hold slack at fast 0.050 ns
+   round 3, before: worst hold slack at slow 0.106 ns
+   round 3, before: slew misses 0, load misses 0, fanout misses 0
+
+The second round's slew repair resized the one driver whose net held all seven slew misses, which also took setup from +0.013 to +0.040 ns. The third round found nothing to repair and wrote ``eco.odb``. The final stage read the same figures: setup +0.040 ns at slow, hold +0.050 ns at fast and +0.106 ns at slow, 62.6% utilization, ``core_clk`` registers at a mean of 1.940 ns and ``cfg_clk`` at 1.918 ns at slow.
 
 Clock wires after the first round, compared with ``route.odb`` by ``pke4/check_clock_wires.py``: one trunk net of 1,211 clock nets, ``clknet_leaf_3_core_clk`` (``core_clk`` to the clock gates of element 3 and two SRAMs), has another route, a few tracks off along its whole length. Its rule was held off like the others, and it has no new pin. Why the router routed it again was not traced. Without the held rules the release's case moved 32 nets.
 
