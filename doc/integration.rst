@@ -273,7 +273,7 @@ Scan is full, with eight chains. Each runs on one clock, and the longest needs 7
 Jericho-PKE4
 ------------
 
-Jericho-PKE4 is the same block with four processing elements instead of three. It has the ports, registers, modes and constraints of release 1.1, LOCK included, and CONFIG reports four elements. A 2048-bit multiply takes 4,440 cycles and each 1024-bit exponentiation of the workload 23,656. ``make views_pke4`` will write its views from the layout in ``build/pke4`` to ``build/views_pke4``, check them with ``check_views`` and add the list of spare cells. The derivative has no final layout yet (``runs/pke4.rst``), so its views have not been written, and the figures below come from its placed, tree and routed databases.
+Jericho-PKE4 is the same block with four processing elements instead of three. It has the ports, registers, modes and constraints of release 1.1, LOCK included, and CONFIG reports four elements. A 2048-bit multiply takes 4,440 cycles and each 1024-bit exponentiation of the workload 23,656. ``make views_pke4`` will write its views from the layout in ``build/pke4`` to ``build/views_pke4``, check them with ``check_views`` and add the list of spare cells. The derivative is not signed off yet (``runs/pke4.rst``), and on its first final layout ``check_views`` rejected the views because the 68 spare flops' clock pins are unclocked in the delivered constraints. The figures below come from that layout.
 
 .. list-table::
    :header-rows: 1
@@ -297,7 +297,7 @@ Jericho-PKE4 is the same block with four processing elements instead of three. I
      - 35 a rail, 50.4 um apart, VDD from x = 47.88 um, VSS from x = 22.68 um
      - 33 a rail
    * - Power at typical, workload run
-     - not measured yet
+     - 72.9 mW (sum of the sign-off power table, layout of 606617c)
      - 63.6 mW
    * - Static IR drop
      - not measured yet

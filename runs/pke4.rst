@@ -252,8 +252,8 @@ Checks run on the derivative
      - ``cts.odb``
      - each fails with its message: a register moved onto a trunk net, a trunk net without the rule, a spare flop spliced into a chain and another on a clock net
    * - ``check_clock_wires``
-     - ``route.odb`` against ``eco_round1.odb``
-     - fail: 1 of 1,211 clock nets moved (above)
+     - ``route.odb`` against ``eco_round1.odb`` and ``final.odb``
+     - fail: 1 of 1,211 clock nets moved (above), the same one in both
    * - ``check_clock_wires`` on a copy with one clock wire moved by a track, ``release_checksums.sh`` on a list with one changed checksum
      - release 1.0's final DEF, the committed list
      - each fails, as it must
@@ -261,4 +261,37 @@ Checks run on the derivative
      - netlist written from ``cts.odb``
      - pass, the 68 spare flops set aside as on no chain with a tied clock
 
-Not run on the derivative, since it has no final layout: the own checks of the final layout (carry loop, clock trees, utilization, TopMetal2, views), ``make views_pke4``, and ``signoff`` on the layout (timing, electrical, power, IR drop, DRC, LVS and the rest). ``make signoff`` from an empty build folder has not run on this version.
+The checks of the final layout are in the next section. ``make signoff`` from an empty build folder has not run on this version.
+
+Sign-off run on the layout of 606617c
+-------------------------------------
+
+``make pke4_gds`` wrote the final database and GDS (final stage: setup +0.040 ns at slow, hold +0.050 ns at fast, 62.6% utilization, 48,468 placed cells of which 476 spares and 204 their ties). ``signoff run signoff/jericho_pke4.toml -j 12 --record`` and ``make own_checks_pke4`` then ran side by side.
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 34 s
+   PASS  structure    7 of 7 items passed, 40 s
+   PASS  antenna      1 of 1 items passed, 87 s
+   FAIL  grid         6 of 7 items passed, 99 s
+           fail pins: 1360 supply pins are on no net of their kind (global_connect ties cells that were added late): spare_67_tie_2/VDD, spare_67_tie_2/VSS, ...
+   PASS  electrical   19 of 19 items passed, 148 s
+   PASS  slack        30 of 30 items passed, 154 s
+   PASS  equiv        6 of 6 items passed, 157 s
+   PASS  constrained  19 of 19 items passed, 290 s
+   PASS  clocks       16 of 16 items passed, 290 s
+   PASS  gatesim      14 of 14 items passed, 513 s
+   PASS  power        4 of 4 items passed, 539 s
+   PASS  routing      6 of 6 items passed, 594 s
+
+Setup is +0.040 ns at slow and hold +0.041 ns at fast in func, and shift setup +19.69 ns. The sum of the power check's instance table is 72.9 mW at typical with the workload's activity (53.1 mW internal, 19.8 mW switching), against 63.6 mW for release 1.0. IR drop, DRC and LVS had not finished when this record was written.
+
+``grid`` found the 680 spare and tie cells with their supply pins on no net. The tree stage set them do-not-touch before any ``global_connect`` had run on them, and ``global_connect`` leaves a do-not-touch cell's pins alone. The tree stage now joins the supplies first, and ``check_spares`` reports a spare or spare tie cell whose supply pin is on no supply net (1,360 such pins on this layout, as ``grid`` counted). The layout has not been built again with the fix.
+
+The own checks on this layout: scan shift through all eight chains (160, 797 x 5, 799 and 792 flops), the four-state reset, the carry loop (18 endpoints in each of the four elements, worst +0.808 ns, all single-cycle), the clock trees (means 10 ps apart at slow and 2 ps at fast, no net over eight loads, highest clock-pin slew 0.417 ns of 0.595 at the operand SRAM), utilization 62.6% of the fixed outline, and TopMetal2 empty passed, with their negative tests. ``check_views`` failed:
+
+.. code-block:: text
+
+   check_views: FAIL OpenSTA on /work/main/build/views_pke4/jericho_pke_func.sdc: Warning: There are 68 unclocked register/latch pins.
+
+The 68 pins are the clock pins of the spare flops, tied low so that no spare stands on a clock tree. ``signoff`` passes ``constrained`` on the same layout, but a top level that reads the delivered constraints and netlist will see the warning. No exception was added. Whether the spare flop stays, and how the check and the integration notes treat its clock pin, is still to be decided. ``check_clock_wires`` failed on the one trunk net that the first ECO round routed again (above), and ``check_spares`` on the supplies.

@@ -10,7 +10,7 @@ The routed design of release 1.0 (f89b05c, frozen RTL 1f2f485) after its eco sta
 
 Jericho-PKE4 is release 1.1 built with four elements, the count that the specification plans, where releases 1.0 and 1.1 have three. It has the same top module, ports, registers and modes, LOCK included, and CONFIG reports four elements. `pke4/sources.sh` writes its sources under `build/pke4/src` from the locked `rtl/` and `tb/` with ECO 1's patches, and stops if its edit changes nothing. Its stages are the files in `pke4/`, which call the release's stage scripts where the step is the same, and it is signed off by `signoff/jericho_pke4.toml` against its own locked limits. The flow files that build releases 1.0 and 1.1 are unchanged (`git diff c265b77 -- flow eco/eco1/*.tcl eco/eco1/*.patch` is empty), and `make signoff` compares their rebuilt final DEF and netlist with the checksums in `signoff/release_checksums.txt`.
 
-Release 2.0 is not signed off yet. The derivative is built from synthesis through detailed routing and the first repair round after it, in one build folder with the stage scripts of this version (`runs/pke4.rst`). The second repair round crashes OpenROAD in setup repair (signal 11 in the global router's callbacks), so the eco stage does not complete and there is no final layout, GDS, views or `signoff` run on a layout yet. Its sources pass `signoff` (lock, design, bench, coverage and mutants), its placement passes the floorplan check and `signoff --early`, and its tree, spare and trunk-rule checks pass on the tree and repair-round databases.
+Release 2.0 is not signed off yet. The derivative was built from synthesis to the GDS in one build folder (`runs/pke4.rst`), and `signoff run signoff/jericho_pke4.toml` on that layout passed timing, electrical, clocks, equiv, gatesim, power, routing, antenna and the source checks, but failed `grid`: the 476 spare cells and their 204 tie cells have their supply pins on no net, because `global_connect` skips do-not-touch cells. The tree stage now joins the spares' supplies before it marks them and `check_spares` checks them, but the layout has not been built again with that fix, so the figures below come from the layout built by the scripts of 606617c. IR drop, DRC and LVS had not finished when this was written. `make signoff` of all three configurations from an empty build folder has not run on this version.
 
 `doc/pke4_place.png` and `doc/pke4_route.png` show its layout placed and routed, with the release's arrangement in the larger outline.
 
@@ -18,20 +18,20 @@ Release 2.0 is not signed off yet. The derivative is built from synthesis throug
 |---|---|---|
 | Elements, 2048-bit multiply at most 4,500 cycles unscaled | 4 elements, 4,440 cycles | 3 elements, 5,902 cycles (4,426.5 scaled) |
 | Identical cycle counts for the two 1024-bit workload jobs | 23,656 and 23,656 | 31,408 and 31,408 |
-| About 30,000 placed cells, ceiling 60,000 | 48,468 placed cells after the first repair round (476 spares and their 204 ties among them), 39,062 synthesized cells without buffers | 40,720 placed, 33,059 logic |
-| Outline at 53% starting utilization, width 1.6 x height | core 1,754.40 x 1,096.20 um (1,923,173 um2), die 1,774.56 x 1,118.88 um; start 52.7%, 62.6% at global route | core 1,675.68 x 1,047.06 um, 61.8% after routing |
-| 133 MHz at every corner with OCV, both modes | not signed off; after the first repair round the flow's extraction reads setup +0.013 ns at slow, hold +0.050 ns at fast and 7 slew misses | setup +0.167 ns, hold +0.058 ns |
-| Power at typical, workload | not measured | 63.6 mW |
-| Static IR drop within 3% per rail | not measured | 0.064% |
-| Signals on Metal1 to Metal5, nothing on TopMetal2, DRC 0 and LVS | detailed route with 0 violations on Metal2 to Metal5 guides; DRC and LVS not run | DRC 0, LVS clean |
+| About 30,000 placed cells, ceiling 60,000 | 48,468 placed cells (476 spares and their 204 ties among them), 39,062 synthesized cells without buffers; `size` passes | 40,720 placed, 33,059 logic |
+| Outline at 53% starting utilization, width 1.6 x height | core 1,754.40 x 1,096.20 um (1,923,173 um2), die 1,774.56 x 1,118.88 um; start 52.7%, 62.6% after routing | core 1,675.68 x 1,047.06 um, 61.8% after routing |
+| 133 MHz at every corner with OCV, both modes | `slack` passes: setup +0.040 ns, hold +0.041 ns (func), shift setup +19.69 ns; carry loop +0.808 ns in all four elements; clock means 10 ps apart at slow (`report_clock_trees`) | setup +0.167 ns, hold +0.058 ns |
+| Power at typical, workload | 72.9 mW, the sum of `signoff`'s power table (`power` passes) | 63.6 mW |
+| Static IR drop within 3% per rail | not finished | 0.064% |
+| Signals on Metal1 to Metal5, nothing on TopMetal2, DRC 0 and LVS | `routing` and `antenna` pass, TopMetal2 empty (`check_top_metal`); `grid` fails on the spares' supplies; DRC and LVS not finished | DRC 0, LVS clean |
 
 The derivative also takes the flow changes that release 1.0's records call for and that a released database cannot take (`runs/pke4.rst`):
 
 - The tree stage hangs every register on a leaf buffer (51 registers that the tree builder left on trunk nets), cuts clock nets over eight loads, routes all 325 trunk nets on a rule at twice each layer's spacing, and places 68 clusters of spare cells (476 cells, 1.0%) in free sites after the chains and trees.
-- Every repair round after detailed routing is an ECO, which routes again only the nets whose pins changed. The router routes again every net on a non-default rule in each run, which is what moved 32 clock nets in ECO 1, so the rounds hold the rule off the kept nets while they route.
+- Every repair round after detailed routing is an ECO, which routes again only the nets whose pins changed. The router routes again every net on a non-default rule in each run, which is what moved 32 clock nets in ECO 1, so the rounds hold the rule off the kept nets while they route. Each round runs in a session of its own, and the rounds after the first leave setup repair out, since every setup move there crashed OpenROAD.
 - Each change has an own check with a spoiled input that it rejects: `make pke4_check_trunk_registers pke4_check_trunk_rule pke4_check_spares pke4_check_clock_wires pke4_checks_negative`.
 
-Once the eco stage completes, `make pke4_gds` and then `make views_pke4` write the views to `build/views_pke4` with the spare-cell list `jericho_pke_spares.txt` (`doc/integration.rst`). Neither has run yet.
+`make pke4_gds` and then `make views_pke4` write the views to `build/views_pke4` with the spare-cell list `jericho_pke_spares.txt` (`doc/integration.rst`). On the layout of 606617c `check_views` rejected them: the delivered constraints leave the clock pins of the 68 spare flops unclocked, which OpenSTA's `check_setup` reports, while `signoff`'s own `constrained` check passes.
 
 ## Release 1.1
 
@@ -154,9 +154,11 @@ Release 1.1 (ECO 1) adds the fault-injection lock on release 1.0's routed databa
 Release 2.0 adds Jericho-PKE4 (`runs/pke4.rst`): its sources from the locked RTL and testbench with ECO 1's patches, an outline from its first synthesis by the release's rule, the release's floorplan in that outline, a tree stage that hangs every register on a leaf buffer, routes the trunks at double spacing and places spare cells, ECO-only repair rounds that keep every clock wire, and own checks for each of these with spoiled inputs. The release's flow files are unchanged, and the rebuilt releases are held to committed checksums.
 
 Open for release 2.0 (`runs/pke4.rst`):
-- `jericho_pke4` is not signed off. The second ECO round crashes OpenROAD in setup repair, after a first round that left setup +0.013 ns, hold +0.050 ns and 7 slew misses by the flow's extraction. No final layout, GDS, views or layout sign-off exist for it, and `make signoff` of all three configurations from an empty build folder has not run on this version, so its time is not known.
+- `jericho_pke4` is not signed off. Its layout fails `grid` (spare cells' supplies on no net); the fix in the tree stage is committed but its layout has not been built, and IR drop, DRC and LVS had not finished on the layout of 606617c. `make signoff` of all three configurations from an empty build folder has not run on this version, so its time is not known.
+- `check_views` rejects the derivative's views, since the delivered constraints leave the 68 spare flops' clock pins unclocked (OpenSTA `check_setup`). Whether the spare flop stays, and how the views' check and the integration notes treat its clock pin, is not decided.
+- After detailed routing the later ECO rounds cannot repair setup, since every setup move there crashed OpenROAD (signal 11 in the global router's callbacks). Setup must hold from the first round, as it did here (+0.040 ns).
+- After the first ECO round one trunk net of 1,211 clock nets, `clknet_leaf_3_core_clk`, had another route although its rule was held off like the others (the release's case moved 32). The cause was not traced, and `check_clock_wires` fails on it.
 - The elements are not placed in columns from west to east. Regions that held each element's registers acted as fences that left the rest 158.8% of the remaining area (GPL-0301), and flat synthesis names no other cell by its element.
-- After the first ECO round one trunk net of 1,211 clock nets, `clknet_leaf_3_core_clk`, had another route although its rule was held off like the others (the release's case moved 32). The cause was not traced.
 - A signal net that an ECO round routes again does so with the trunk rules held off, so it may pass a trunk at single spacing. That is not counted.
 
 Open for releases 1.0 and 1.1: `signoff/pending` is empty, and one aim of ECO 1 is not met. Routing the changed nets also moved pin-access vias of 53 nets that the ECO did not change, 32 of them clock nets, at pins far from the change, so not every clock wire of release 1.0 is kept. The cause is now known: the detailed router routes again every net on a non-default rule in each run, and a second run on release 1.0's unchanged database moved the same 32 clock nets (`runs/pke4.rst`). The clock trees' cells, places and sinks are kept but for the one new sink (`frozen` keeps `clock_tree`), and timing moved by 1 ps at most. Three ways of holding those wires as special nets left 19 to 22 router violations at the new cells' pins (`runs/eco1.rst`).
