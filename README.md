@@ -67,7 +67,7 @@ Release 1.0 is commit f89b05c. `make signoff SIGNOFF_FLAGS=--record THREADS=8` r
 
     SIGNOFF PASS jericho_pke: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-(`runs/signoff.csv`, `runs/routing.rst`). The clone had no lock copy beside it, so its lock check compared nothing; `signoff run --only lock` passes in this checkout, whose locked limits and configuration are those of f89b05c. The clone was made at 382abe6 and moved on to f89b05c while the eco stage ran. That commit only empties `signoff/pending`, which no flow stage reads. `signoff run --release` on the same build also ended SIGNOFF PASS (29 passed, every recorded figure within 2%; its DRC leaves out the kit's extra rules above 10,000 cells, which the `make signoff` run included). Nothing is open: `signoff/pending` is empty. `doc/release.rst` gives the release notes, the known weak points and the items that only the project's own scripts check.
+(`runs/signoff.csv`, `runs/routing.rst`). The clone had no lock copy beside it, so its lock check compared nothing; `signoff run --only lock` passes in this checkout, whose locked limits and configuration are those of f89b05c. The clone was made at 382abe6 and moved on to f89b05c while the eco stage ran. That commit only empties `signoff/pending`, which no flow stage reads. `signoff run --release` on the same build also ended SIGNOFF PASS (29 passed, every recorded figure within 2%; its DRC leaves out the kit's extra rules above 10,000 cells, which the `make signoff` run included). Nothing was open for it: `signoff/pending` was empty at f89b05c. `doc/release.rst` gives the release notes, the known weak points and the items that only the project's own scripts check.
 
 To build the hand-off views of release 1.0, check out f89b05c or later, run `make gds`, then `make views_1.0` (up to release 1.0 it was `make views`). The views are checked by `make check_views`; `doc/integration.rst` describes each of them.
 
@@ -154,14 +154,14 @@ Release 1.1 (ECO 1) adds the fault-injection lock on release 1.0's routed databa
 Release 2.0 adds Jericho-PKE4 (`runs/pke4.rst`): its sources from the locked RTL and testbench with ECO 1's patches, an outline from its first synthesis by the release's rule, the release's floorplan in that outline, a tree stage that hangs every register on a leaf buffer, routes the trunks at double spacing and places spare cells, ECO-only repair rounds that keep every clock wire, and own checks for each of these with spoiled inputs. The release's flow files are unchanged, and the rebuilt releases are held to committed checksums.
 
 Open for release 2.0 (`runs/pke4.rst`):
-- `jericho_pke4` is not signed off. Its layout fails `grid` (spare cells' supplies on no net); the fix in the tree stage is committed but its layout has not been built, and IR drop, DRC and LVS had not finished on the layout of 606617c. `make signoff` of all three configurations from an empty build folder has not run on this version, so its time is not known.
+- `jericho_pke4` is not signed off, and `signoff/pending` lists its misses. Its layout fails `grid` (spare cells' supplies on no net); the fix in the tree stage is committed but its layout has not been built, and IR drop, DRC and LVS had not finished on the layout of 606617c. `make signoff` of all three configurations from an empty build folder has not run on this version, so its time is not known.
 - `check_views` rejects the derivative's views, since the delivered constraints leave the 68 spare flops' clock pins unclocked (OpenSTA `check_setup`). Whether the spare flop stays, and how the views' check and the integration notes treat its clock pin, is not decided.
 - After detailed routing the later ECO rounds cannot repair setup, since every setup move there crashed OpenROAD (signal 11 in the global router's callbacks). Setup must hold from the first round, as it did here (+0.040 ns).
 - After the first ECO round one trunk net of 1,211 clock nets, `clknet_leaf_3_core_clk`, had another route although its rule was held off like the others (the release's case moved 32). The cause was not traced, and `check_clock_wires` fails on it.
 - The elements are not placed in columns from west to east. Regions that held each element's registers acted as fences that left the rest 158.8% of the remaining area (GPL-0301), and flat synthesis names no other cell by its element.
 - A signal net that an ECO round routes again does so with the trunk rules held off, so it may pass a trunk at single spacing. That is not counted.
 
-Open for releases 1.0 and 1.1: `signoff/pending` is empty, and one aim of ECO 1 is not met. Routing the changed nets also moved pin-access vias of 53 nets that the ECO did not change, 32 of them clock nets, at pins far from the change, so not every clock wire of release 1.0 is kept. The cause is now known: the detailed router routes again every net on a non-default rule in each run, and a second run on release 1.0's unchanged database moved the same 32 clock nets (`runs/pke4.rst`). The clock trees' cells, places and sinks are kept but for the one new sink (`frozen` keeps `clock_tree`), and timing moved by 1 ps at most. Three ways of holding those wires as special nets left 19 to 22 router violations at the new cells' pins (`runs/eco1.rst`).
+Open for releases 1.0 and 1.1: `signoff/pending` holds no row of theirs, and one aim of ECO 1 is not met. Routing the changed nets also moved pin-access vias of 53 nets that the ECO did not change, 32 of them clock nets, at pins far from the change, so not every clock wire of release 1.0 is kept. The cause is now known: the detailed router routes again every net on a non-default rule in each run, and a second run on release 1.0's unchanged database moved the same 32 clock nets (`runs/pke4.rst`). The clock trees' cells, places and sinks are kept but for the one new sink (`frozen` keeps `clock_tree`), and timing moved by 1 ps at most. Three ways of holding those wires as special nets left 19 to 22 router violations at the new cells' pins (`runs/eco1.rst`).
 
 Known weak points:
 - Release 1.0's eco stage's first round routes every net again, the clock nets too, since the router does not join the trunk-register buffers to kept trunk wires. On this layout it left hold at -0.017 ns, which the ECO round after it repaired (+0.052 ns) without touching a clock net. Jericho-PKE4 buffers the trunk registers in its tree stage and repairs by ECO rounds only.
