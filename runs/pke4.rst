@@ -286,8 +286,9 @@ Sign-off run on the layout of 606617c
    FAIL  rtl          4 of 6 items passed, 794 s
            fail registers: 679 of 5827 registers' next states differ from the RTL: u_regs.irq_status[0], u_regs.job_running, u_regs.job_status[0], u_exponent_port.port_flip_bit, u_ladder_port.port_flip_bit and 674 more
            fail macros: 4 of 1180 macro inputs differ from the RTL: u_mem_product_b.u_macro/A_REN, u_mem_operand.u_macro/A_REN, u_mem_modulus.u_macro/A_REN, u_mem_ladder.u_macro/A_REN
+   PASS  lvs          11 of 11 items passed, 990 s
 
-Setup is +0.040 ns at slow and hold +0.041 ns at fast in func, and shift setup +19.69 ns. The sum of the power check's instance table is 72.9 mW at typical with the workload's activity (53.1 mW internal, 19.8 mW switching), against 63.6 mW for release 1.0. IR drop, DRC and LVS had not finished when this record was written.
+Setup is +0.040 ns at slow and hold +0.041 ns at fast in func, and shift setup +19.69 ns. The sum of the power check's instance table is 72.9 mW at typical with the workload's activity (53.1 mW internal, 19.8 mW switching), against 63.6 mW for release 1.0. LVS passed, since the spares' supply pins touch the rails in the layout although the database joins them to no net. IR drop and DRC had not finished when this record was written.
 
 ``rtl`` compares the final netlist with the derivative's generated RTL, while ``equiv`` proved the final netlist equal to the synthesized one. So the difference lies between the RTL and its synthesis, or in how ``rtl`` pairs their registers (it also noted 251 RTL registers and 45 netlist registers without a partner, among them the ``port_flip_bit`` registers that both contain). The bench passes on both netlists (``gatesim``). The cause was not traced. Release 1.1's ``rtl`` passed on the same sources at three elements.
 

@@ -10,7 +10,7 @@ The routed design of release 1.0 (f89b05c, frozen RTL 1f2f485) after its eco sta
 
 Jericho-PKE4 is release 1.1 built with four elements, the count that the specification plans, where releases 1.0 and 1.1 have three. It has the same top module, ports, registers and modes, LOCK included, and CONFIG reports four elements. `pke4/sources.sh` writes its sources under `build/pke4/src` from the locked `rtl/` and `tb/` with ECO 1's patches, and stops if its edit changes nothing. Its stages are the files in `pke4/`, which call the release's stage scripts where the step is the same, and it is signed off by `signoff/jericho_pke4.toml` against its own locked limits. The flow files that build releases 1.0 and 1.1 are unchanged (`git diff c265b77 -- flow eco/eco1/*.tcl eco/eco1/*.patch` is empty), and `make signoff` compares their rebuilt final DEF and netlist with the checksums in `signoff/release_checksums.txt`.
 
-Release 2.0 is not signed off yet. The derivative was built from synthesis to the GDS in one build folder (`runs/pke4.rst`), and `signoff run signoff/jericho_pke4.toml` on that layout passed timing, electrical, clocks, equiv, gatesim, power, routing, antenna and the source checks, but failed `grid`: the 476 spare cells and their 204 tie cells have their supply pins on no net, because `global_connect` skips do-not-touch cells. It also failed `rtl`, which finds 679 registers' next states different from the generated RTL while `equiv` proves the final netlist equal to the synthesized one; the cause was not traced. The tree stage now joins the spares' supplies before it marks them and `check_spares` checks them, but the layout has not been built again with that fix, so the figures below come from the layout built by the scripts of 606617c. IR drop, DRC and LVS had not finished when this was written. `make signoff` of all three configurations from an empty build folder has not run on this version.
+Release 2.0 is not signed off yet. The derivative was built from synthesis to the GDS in one build folder (`runs/pke4.rst`), and `signoff run signoff/jericho_pke4.toml` on that layout passed timing, electrical, clocks, equiv, gatesim, power, routing, antenna and the source checks, but failed `grid`: the 476 spare cells and their 204 tie cells have their supply pins on no net, because `global_connect` skips do-not-touch cells. It also failed `rtl`, which finds 679 registers' next states different from the generated RTL while `equiv` proves the final netlist equal to the synthesized one; the cause was not traced. The tree stage now joins the spares' supplies before it marks them and `check_spares` checks them, but the layout has not been built again with that fix, so the figures below come from the layout built by the scripts of 606617c. LVS passed. IR drop and DRC had not finished when this was written. `make signoff` of all three configurations from an empty build folder has not run on this version.
 
 `doc/pke4_place.png` and `doc/pke4_route.png` show its layout placed and routed, with the release's arrangement in the larger outline.
 
@@ -23,7 +23,7 @@ Release 2.0 is not signed off yet. The derivative was built from synthesis to th
 | 133 MHz at every corner with OCV, both modes | `slack` passes: setup +0.040 ns, hold +0.041 ns (func), shift setup +19.69 ns; carry loop +0.808 ns in all four elements; clock means 10 ps apart at slow (`report_clock_trees`) | setup +0.167 ns, hold +0.058 ns |
 | Power at typical, workload | 72.9 mW, the sum of `signoff`'s power table (`power` passes) | 63.6 mW |
 | Static IR drop within 3% per rail | not finished | 0.064% |
-| Signals on Metal1 to Metal5, nothing on TopMetal2, DRC 0 and LVS | `routing` and `antenna` pass, TopMetal2 empty (`check_top_metal`); `grid` fails on the spares' supplies; DRC and LVS not finished | DRC 0, LVS clean |
+| Signals on Metal1 to Metal5, nothing on TopMetal2, DRC 0 and LVS | `routing` and `antenna` pass, TopMetal2 empty (`check_top_metal`); `grid` fails on the spares' supplies; LVS passes, DRC not finished | DRC 0, LVS clean |
 
 The derivative also takes the flow changes that release 1.0's records call for and that a released database cannot take (`runs/pke4.rst`):
 
@@ -154,7 +154,7 @@ Release 1.1 (ECO 1) adds the fault-injection lock on release 1.0's routed databa
 Release 2.0 adds Jericho-PKE4 (`runs/pke4.rst`): its sources from the locked RTL and testbench with ECO 1's patches, an outline from its first synthesis by the release's rule, the release's floorplan in that outline, a tree stage that hangs every register on a leaf buffer, routes the trunks at double spacing and places spare cells, ECO-only repair rounds that keep every clock wire, and own checks for each of these with spoiled inputs. The release's flow files are unchanged, and the rebuilt releases are held to committed checksums.
 
 Open for release 2.0 (`runs/pke4.rst`):
-- `jericho_pke4` is not signed off, and `signoff/pending` lists its misses. Its layout fails `grid` (spare cells' supplies on no net); the fix in the tree stage is committed but its layout has not been built, and IR drop, DRC and LVS had not finished on the layout of 606617c. `make signoff` of all three configurations from an empty build folder has not run on this version, so its time is not known.
+- `jericho_pke4` is not signed off, and `signoff/pending` lists its misses. Its layout fails `grid` (spare cells' supplies on no net); the fix in the tree stage is committed but its layout has not been built, and IR drop and DRC had not finished on the layout of 606617c (LVS passed). `make signoff` of all three configurations from an empty build folder has not run on this version, so its time is not known.
 - `rtl` fails on the derivative (679 of 5,827 registers and 4 SRAM read enables differ from the RTL) while `equiv` passes; the cause was not traced.
 - `check_views` rejects the derivative's views, since the delivered constraints leave the 68 spare flops' clock pins unclocked (OpenSTA `check_setup`). Whether the spare flop stays, and how the views' check and the integration notes treat its clock pin, is not decided.
 - After detailed routing the later ECO rounds cannot repair setup, since every setup move there crashed OpenROAD (signal 11 in the global router's callbacks). Setup must hold from the first round, as it did here (+0.040 ns).
