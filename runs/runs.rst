@@ -316,3 +316,23 @@ Every run that decided something is listed here, newest last. Timing is at the s
      -
      - 1,203,538, 62.6%
      - ``pke4.rst``
+   * - Jericho-PKE4, detailed route
+     - f3205a8
+     - detailed route
+     - -0.008
+     - -0.008
+     - +0.027
+     - 0
+     - 0
+     - 2,545,191 um of wire
+     - ``pke4.rst``
+   * - Jericho-PKE4, final layout and sign-off
+     - 606617c (ECO rounds 2 and 3), earlier stages as above
+     - GDS, ``signoff`` without DRC and IR at the time of writing
+     - +0.040
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 48,468 cells, 62.6% utilization; grid and rtl fail
+     - ``pke4.rst``
