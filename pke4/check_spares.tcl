@@ -9,6 +9,7 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDefUnits])}]
 set core [$block getCoreArea]
 set failures {}
+set supply_failures {}
 
 # Tell whether a pin's net is driven by a tie cell alone
 proc tied {iterm} {
@@ -56,7 +57,7 @@ foreach inst [$block getInsts] {
     if {[$iterm getSigType] in {POWER GROUND}} {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ne [$iterm getSigType]} {
-        lappend failures "[pin_name $iterm] is on no supply"
+        lappend supply_failures "[pin_name $iterm] is on no supply"
       }
       continue
     }
@@ -78,7 +79,7 @@ foreach inst [$block getInsts] {
   if {![string match spare_*_tie_* [$inst getName]]} continue
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND} && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne [$iterm getSigType])} {
-      lappend failures "[pin_name $iterm] is on no supply"
+      lappend supply_failures "[pin_name $iterm] is on no supply"
     }
   }
 }
@@ -124,9 +125,17 @@ if {[info exists ::env(SPARE_LIST)]} {
   puts "check_spares: wrote $::env(SPARE_LIST)"
 }
 
+# Report the connection faults first, then the supplies
 foreach failure [lrange $failures 0 19] {
   puts "  $failure"
 }
+foreach failure [lrange $supply_failures 0 9] {
+  puts "  $failure"
+}
+if {[llength $supply_failures]} {
+  puts "  [llength $supply_failures] supply pins of spares and their ties on no supply net"
+}
+set failures [concat $failures $supply_failures]
 if {[llength $failures] || ![llength $spares]} {
   puts "check_spares: FAIL, [llength $failures] faults"
   exit 1
