@@ -55,7 +55,7 @@ ECO1_CHECK_VARS = GATE_NETLIST=build/eco1/final.v GATESIM_BUILD=build/eco1/gates
   REPORT_GDS=build/eco1/final.gds REPORT_BUILD=build/eco1/reports VIEW_LAYOUT=build/eco1 VIEW_BUILD=build/views OWN_LOGS=build/eco1/logs
 PKE4_CHECK_VARS = GATE_NETLIST=build/pke4/final.v GATESIM_BUILD=build/pke4/gatesim REPORT_DATABASE=build/pke4/final.odb \
   REPORT_GDS=build/pke4/final.gds REPORT_BUILD=build/pke4/reports VIEW_LAYOUT=build/pke4 VIEW_BUILD=build/views_pke4 \
-  OWN_LOGS=build/pke4/logs/own CORE_WIDTH_UM=$(PKE4_CORE_WIDTH_UM) CORE_HEIGHT_UM=$(PKE4_CORE_HEIGHT_UM)
+  OWN_LOGS=build/pke4/logs/own VIEW_SPARES=build/pke4/checks/spares.txt CORE_WIDTH_UM=$(PKE4_CORE_WIDTH_UM) CORE_HEIGHT_UM=$(PKE4_CORE_HEIGHT_UM)
 PKE4_OWN_CHECKS = $(OWN_CHECKS) pke4_check_trunk_registers pke4_check_trunk_rule pke4_check_spares pke4_check_clock_wires \
   pke4_checks_negative
 
@@ -90,8 +90,6 @@ views_1.0: $(FLOW_BUILD)/final.gds
 # Hand-off views of the derivative, with its spare cells, in build/views_pke4
 views_pke4: $(PKE4_BUILD)/final.gds
 	$(MAKE) --no-print-directory views $(PKE4_CHECK_VARS)
-	$(MAKE) --no-print-directory pke4_check_spares
-	cp $(PKE4_BUILD)/checks/spares.txt build/views_pke4/jericho_pke_spares.txt
 
 # Build the three layouts, the two chains side by side
 layouts:

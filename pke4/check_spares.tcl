@@ -117,7 +117,12 @@ if {[info exists ::env(SPARE_LIST)]} {
   set list [open $::env(SPARE_LIST) w]
   puts $list "# Spare cells of [file tail $database]: instance, cell, lower left x and y in um, orientation"
   puts $list "# Inputs are tied low, the flop's RESET_B high; outputs are open"
-  foreach inst [lsort -command {apply {{a b} {string compare -dictionary [$a getName] [$b getName]}}} $spares] {
+  set by_name [dict create]
+  foreach inst $spares {
+    dict set by_name [$inst getName] $inst
+  }
+  foreach name [lsort -dictionary [dict keys $by_name]] {
+    set inst [dict get $by_name $name]
     lassign [$inst getLocation] x y
     puts $list [format "%-20s %-18s %9.2f %9.2f %s" [$inst getName] [[$inst getMaster] getName] [expr {$x / $dbu}] [expr {$y / $dbu}] [$inst getOrient]]
   }

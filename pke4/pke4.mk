@@ -136,6 +136,10 @@ pke4_check_spares:
 	@mkdir -p $(PKE4_BUILD)/checks
 	CHECK_DATABASE=$(PKE4_BUILD)/final.odb SPARE_LIST=$(PKE4_BUILD)/checks/spares.txt $(PKE4_CHECK_OPENROAD) pke4/check_spares.tcl
 
+# The spare list of the final layout, for the hand-off views
+$(PKE4_BUILD)/checks/spares.txt: $(PKE4_BUILD)/final.odb pke4/check_spares.tcl
+	$(MAKE) --no-print-directory pke4_check_spares
+
 # Compare the clock nets' wires of the detailed-routed and the final layout
 $(PKE4_BUILD)/checks/route.def: $(PKE4_BUILD)/route.odb
 	@mkdir -p $(PKE4_BUILD)/checks

@@ -175,8 +175,41 @@ def constraint_faults(path):
     return faults
 
 
-def load_constraints(sdc, netlist, libraries, folder):
-    """Read an SDC in OpenSTA with the netlist and Liberty. Returns the faults."""
+def spare_flops(path):
+    """Instance names of the flip-flops in a spare-cell list."""
+    names = set()
+    for line in open(path):
+        fields = line.split()
+        if fields and not fields[0].startswith("#") and len(fields) >= 2 and "dfr" in fields[1]:
+            names.add(fields[0])
+    return names
+
+
+def unclocked_pins(output):
+    """Pins that OpenSTA's check_setup reports as unclocked, and the output without that report."""
+    pins = []
+    kept = []
+    lines = iter(output.splitlines())
+    for line in lines:
+        match = re.match(r"^Warning: There (?:are|is) (\d+) unclocked register/latch pins?\.$", line)
+        if not match:
+            kept.append(line)
+            continue
+        count = int(match.group(1))
+        listed = [next(lines, "").strip() for _ in range(count)]
+        pins += listed
+        if len(listed) != count or not all(listed):
+            kept.append(f"Warning: check_setup announced {count} unclocked pins and listed {len(listed)}")
+    return pins, "\n".join(kept)
+
+
+def load_constraints(sdc, netlist, libraries, folder, spares=None):
+    """Read an SDC in OpenSTA with the netlist and Liberty. Returns the faults.
+
+    Spare flip-flops have their clock tied low, so their clock pins are
+    unclocked. Those pins are accepted when spares names them; any other
+    unclocked pin is a fault.
+    """
     tool = shutil.which("sta")
     if tool is None:
         return ["OpenSTA (sta) is not on the path, so the constraints were not loaded"]
@@ -199,8 +232,16 @@ def load_constraints(sdc, netlist, libraries, folder):
     output = result.stdout + result.stderr
     with open(log, "w") as out:
         out.write(output)
-    faults = [f"OpenSTA on {sdc}: {line.strip()}" for line in output.splitlines()
+    pins, rest = unclocked_pins(output)
+    faults = [f"OpenSTA on {sdc}: {line.strip()}" for line in rest.splitlines()
               if re.search(r"\b(warning|error)\b", line, re.I)]
+    listed = spares or set()
+    strays = [pin for pin in pins if pin.rsplit("/", 1)[0] not in listed or not pin.endswith("/CLK")]
+    for pin in strays:
+        faults.append(f"OpenSTA on {sdc}: unclocked register pin {pin} is not the clock pin of a listed spare flop")
+    if pins and not strays:
+        print(f"check_views: {len(pins)} unclocked clock pins in {os.path.basename(sdc)}, "
+              f"all of them on listed spare flops, whose clock is tied low")
     loaded = re.search(r"^loaded (\d+) clocks, (\d+) inputs, (\d+) outputs$", output, re.M)
     if result.returncode != 0:
         faults.append(f"OpenSTA exited with {result.returncode} on {sdc}")
@@ -209,7 +250,8 @@ def load_constraints(sdc, netlist, libraries, folder):
     elif loaded.group(1) == "0":
         faults.append(f"{sdc} creates no clock in OpenSTA")
     elif not faults:
-        print(f"check_views: {sdc} read without warnings: {loaded.group(0)}")
+        other = " other" if pins else ""
+        print(f"check_views: {sdc} read without{other} warnings: {loaded.group(0)}")
     return faults
 
 
@@ -223,6 +265,7 @@ def main():
     parser.add_argument("--lef", help="abstract LEF (default: DIR/jericho_pke.lef)")
     parser.add_argument("--def", dest="def_file", default="build/flow/final.def")
     parser.add_argument("--sdc", action="append", help="delivered constraints (default: both modes in DIR)")
+    parser.add_argument("--spares", help="spare-cell list whose flip-flops may have unclocked clock pins")
     parser.add_argument("--liberty", action="append", default=[],
                         help="cell and macro Liberty that OpenSTA reads the constraints with")
     args = parser.parse_args()
@@ -287,6 +330,13 @@ def main():
                   f"to {values[high]:.3f} ns ({high[0]}), {len(values)} arcs")
 
     # Delivered constraints stand alone and read in OpenSTA
+    spares = None
+    if args.spares:
+        spares = spare_flops(args.spares)
+        if not spares:
+            failures.append(f"{args.spares} lists no spare flip-flop")
+        else:
+            print(f"check_views: {len(spares)} spare flip-flops in {args.spares}")
     sdc_files = args.sdc or [f"{args.dir}/jericho_pke_func.sdc", f"{args.dir}/jericho_pke_shift.sdc"]
     for sdc in sdc_files:
         faults = constraint_faults(sdc)
@@ -299,7 +349,8 @@ def main():
             failures.append(f"no Liberty given to read {sdc} with")
             continue
         failures += load_constraints(os.path.abspath(sdc), os.path.abspath(args.netlist),
-                                     [os.path.abspath(library) for library in args.liberty], args.work or args.dir)
+                                     [os.path.abspath(library) for library in args.liberty], args.work or args.dir,
+                                     spares)
 
     for failure in failures[:20]:
         print(f"check_views: FAIL {failure}")

@@ -66,6 +66,17 @@ $(VIEW_BUILD)/jericho_pke_scan_chains.txt: $(VIEW_BUILD)/jericho_pke.v scripts/t
 VIEW_CHECK = $(VIEW_PYTHON) scripts/check_views.py --dir $(VIEW_BUILD) --work $(VIEW_WORK) --netlist $(VIEW_BUILD)/jericho_pke.v \
   --def $(VIEW_LAYOUT)/final.def $(foreach library,$(VIEW_LIBERTY),--liberty $(library))
 
+# Deliver the spare-cell list of a layout that has spares
+# Spare flops have their clock tied low, and only their clock pins may be unclocked.
+ifdef VIEW_SPARES
+VIEW_FILES += $(VIEW_BUILD)/jericho_pke_spares.txt
+VIEW_CHECK += --spares $(VIEW_BUILD)/jericho_pke_spares.txt
+
+$(VIEW_BUILD)/jericho_pke_spares.txt: $(VIEW_SPARES)
+	@mkdir -p $(VIEW_BUILD)
+	cp $< $@
+endif
+
 check_views: $(VIEW_FILES)
 	set -o pipefail; $(VIEW_CHECK) --slow $(VIEW_BUILD)/jericho_pke_slow.lib --fast $(VIEW_BUILD)/jericho_pke_fast.lib \
 	  | tee $(VIEW_WORK)/check_views.log
@@ -97,3 +108,8 @@ check_views_negative: $(VIEW_FILES)
 	sed 's/get_ports res_ready\]/get_ports res_ready_late]/' $(VIEW_BUILD)/jericho_pke_func.sdc > $(VIEW_SPOILED)/missing_port.sdc
 	$(call views_reject,missing_port,--slow $(VIEW_BUILD)/jericho_pke_slow.lib --fast $(VIEW_BUILD)/jericho_pke_fast.lib \
 	  --sdc $(VIEW_SPOILED)/missing_port.sdc,FAIL OpenSTA on .*port 'res_ready_late' not found)
+ifdef VIEW_SPARES
+	grep -v '^spare_0_flop ' $(VIEW_BUILD)/jericho_pke_spares.txt > $(VIEW_SPOILED)/spares.txt
+	$(call views_reject,unlisted_spare,--slow $(VIEW_BUILD)/jericho_pke_slow.lib --fast $(VIEW_BUILD)/jericho_pke_fast.lib \
+	  --spares $(VIEW_SPOILED)/spares.txt --sdc $(VIEW_BUILD)/jericho_pke_func.sdc,FAIL OpenSTA on .*spare_0_flop/CLK is not the clock pin of a listed spare flop)
+endif
