@@ -14,7 +14,7 @@ PKE4_CORE_HEIGHT_UM = 1096.20
 
 # Released RTL and testbench with ECO 1's patches, at four elements
 $(PKE4_SOURCES)/stamp: $(wildcard $(PROJECT_DIR)/rtl/*.sv) $(PROJECT_DIR)/tb/jericho_pke_tb.sv \
-  $(ECO1_DIR)/rtl.patch $(ECO1_DIR)/tb.patch $(PKE4_DIR)/sources.sh
+  $(ECO1_DIR)/rtl.patch $(ECO1_DIR)/tb.patch $(PKE4_DIR)/sources.sh $(PKE4_DIR)/rtl.patch
 	cd $(PROJECT_DIR) && pke4/sources.sh $(PKE4_SOURCES)
 	touch $@
 
@@ -39,7 +39,7 @@ pke4_synth: $(PKE4_BUILD)/synth.v
 
 # Its inputs are those that write the sources, so that their checksums stand
 # for the generated copy.
-$(PKE4_BUILD)/synth.v: $(wildcard $(PROJECT_DIR)/rtl/*.sv) $(ECO1_DIR)/rtl.patch $(PKE4_DIR)/sources.sh $(FLOW_DIR)/config.mk \
+$(PKE4_BUILD)/synth.v: $(wildcard $(PROJECT_DIR)/rtl/*.sv) $(ECO1_DIR)/rtl.patch $(PKE4_DIR)/sources.sh $(PKE4_DIR)/rtl.patch $(FLOW_DIR)/config.mk \
   $(PROJECT_DIR)/constraints/jericho_pke_func.sdc | $(PKE4_SOURCES)/stamp
 	@mkdir -p $(PKE4_BUILD)/logs
 	$(call content_stage,pke4_synth,rm -rf $(PKE4_ORFS) \

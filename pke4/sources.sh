@@ -30,6 +30,15 @@ if cmp -s rtl/jericho_pke.sv $top || ! grep -q "^  parameter int NUM_ELEMENTS = 
   echo "pke4 sources: the element count in $top did not change to 4"
   exit 1
 fi
+# Apply the derivative's own RTL change
+# With four elements every pass count is even, so the product banks no
+# longer alternate between multiplies and their registers become constants.
+echo "pke4 sources: applying pke4/rtl.patch in $folder"
+(cd $folder && patch -p1 --no-backup-if-mismatch --forward --quiet < $project/pke4/rtl.patch)
+if ! grep -q "ALTERNATE_BANKS(ALTERNATE_BANKS)" $top; then
+  echo "pke4 sources: pke4/rtl.patch left $top without the bank mode"
+  exit 1
+fi
 if ! grep -q "inject_lock" $folder/rtl/pke_regs.sv; then
   echo "pke4 sources: ECO 1's LOCK is missing from $folder/rtl/pke_regs.sv"
   exit 1
