@@ -273,7 +273,7 @@ Scan is full, with eight chains. Each runs on one clock, and the longest needs 7
 Jericho-PKE4
 ------------
 
-Jericho-PKE4 is the same block with four processing elements instead of three. It has the ports, registers, modes and constraints of release 1.1, LOCK included, and CONFIG reports four elements. A 2048-bit multiply takes 4,440 cycles and each 1024-bit exponentiation of the workload 23,656. ``make views_pke4`` will write its views from the layout in ``build/pke4`` to ``build/views_pke4``, check them with ``check_views`` and add the list of spare cells. The derivative is not signed off yet (``runs/pke4.rst``), and on its first final layout ``check_views`` rejected the views because the 68 spare flops' clock pins are unclocked in the delivered constraints. The figures below come from that layout.
+Jericho-PKE4 is the same block with four processing elements instead of three. It has the ports, registers, modes and constraints of release 1.1, LOCK included, and CONFIG reports four elements. A 2048-bit multiply takes 4,440 cycles and each 1024-bit exponentiation of the workload 23,656. ``make views_pke4`` writes its views from the layout in ``build/pke4`` to ``build/views_pke4``, with the list of spare cells, and checks them with ``check_views``. The derivative's RTL differs from release 1.1 only inside the sequencer and the chain tail, where the product-bank bits are constants at four elements (``pke4/rtl.patch``), so what is seen at the ports and registers is unchanged. The derivative is not signed off yet (``runs/pke4.rst``). The figures below come from its first final layout, built before that change.
 
 .. list-table::
    :header-rows: 1
@@ -308,4 +308,6 @@ The pins keep their sides and order rules. On the placed layout the west pins li
 Spare cells
 ~~~~~~~~~~~
 
-The layout holds 68 clusters of spare cells spread over the standard-cell area, 476 cells in all: in each, one ``sg13g2_inv_1``, ``sg13g2_buf_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21o_1``, ``sg13g2_mux2_1`` and scan flop ``sg13g2_sdfrbpq_1``, with three tie cells. Their inputs are tied low and the flop's RESET_B high, and their outputs are open. No spare is on a scan chain or a clock net, so a metal-only change that uses the flop must also connect its clock. ``jericho_pke_spares.txt`` will list each spare with its cell, lower-left corner and orientation, as ``check_spares`` reads them from the final layout. The spares appear in the netlist, the Liberty models do not see them, and they draw only leakage.
+The layout holds 68 clusters of spare cells spread over the standard-cell area, 476 cells in all: in each, one ``sg13g2_inv_1``, ``sg13g2_buf_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21o_1``, ``sg13g2_mux2_1`` and scan flop ``sg13g2_sdfrbpq_1``, with three tie cells. Their inputs are tied low and the flop's RESET_B high, and their outputs are open. No spare is on a scan chain or a clock net, and the flop's clock pin is tied low, so a metal-only change that uses the flop must also connect its clock. ``jericho_pke_spares.txt`` lists each spare with its cell, lower-left corner and orientation, as ``check_spares`` reads them from the final layout. The spares appear in the netlist, the Liberty models do not see them, and they draw only leakage.
+
+If you time the block flat with its netlist and the delivered constraints, OpenSTA's ``check_setup`` reports the 68 spare flops' clock pins as unclocked. Those are expected. ``check_views`` accepts an unclocked pin only where it is the clock pin of a flop in ``jericho_pke_spares.txt`` and fails on any other.

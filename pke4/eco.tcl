@@ -31,6 +31,38 @@ proc route_again {violations_file antennas_file} {
   return $rounds
 }
 
+# Give the clock nets their wires back after antenna repair
+# repair_antennas takes out the wires of every net on a cell that gets a
+# diode, that cell's clock nets included, and the router then routes them
+# anew. In the first round a diode on a clock gate's enable pin moved the
+# trunk net to that gate (clknet_leaf_3_core_clk) along its whole length.
+# A clock net whose pins are unchanged therefore gets its wire back before
+# the router runs.
+rename repair_antennas release_repair_antennas
+proc repair_antennas {args} {
+  set block [ord::get_db_block]
+  set saved {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+      set copy [odb::dbWire_create $block]
+      $copy append [$net getWire]
+      lappend saved $net $copy [net_pins $net]
+    }
+  }
+  set result [release_repair_antennas {*}$args]
+  set restored {}
+  foreach {net copy pins} $saved {
+    if {[$net getWire] eq "NULL" && [net_pins $net] eq $pins} {
+      $copy attach $net
+      lappend restored [$net getName]
+    } else {
+      odb::dbWire_destroy $copy
+    }
+  }
+  puts "Antenna repair gave [llength $restored] clock nets their wires back: [lrange $restored 0 9]"
+  return $result
+}
+
 # Run one round in this session
 # Each round reads the last round's database in a session of its own and
 # writes its own, so that a later round can be run again from it. In one

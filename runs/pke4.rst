@@ -230,6 +230,34 @@ The second round's slew repair resized the one driver whose net held all seven s
 
 Clock wires after the first round, compared with ``route.odb`` by ``pke4/check_clock_wires.py``: one trunk net of 1,211 clock nets, ``clknet_leaf_3_core_clk`` (``core_clk`` to the clock gates of element 3 and two SRAMs), has another route, a few tracks off along its whole length. Its rule was held off like the others, and it has no new pin. Why the router routed it again was not traced. Without the held rules the release's case moved 32 nets.
 
+RTL change at four elements
+---------------------------
+
+``rtl`` failed on the layout of 606617c because synthesis had dropped registers that the RTL still holds. With four elements the pass count of every operand length is even (16, 32, 48 and 64 passes, against 22, 43, 64 and 86 with three), so ``bank_base`` in the sequencer, which flips with the low bit of the pass count at each multiply, keeps the value 1 that it takes when a job starts. It has no reset and is read only while a job runs, so Yosys replaced it by a constant, and with it ``previous_source_bank``, ``copy_source_bank`` and the tail's ``copy_source`` and ``product_b_read``: the copy never reads product bank B. ``rtl`` pairs registers one cycle at a time, so it took the dropped registers as free, found the copy reading bank B from a start that no reset reaches, and the difference spread to 679 registers and four SRAM read enables. ``equiv`` compares two netlists with the same registers dropped and passed.
+
+Before the change, the generated RTL and ``synth.v`` were run side by side in Verilator over all seven bench runs (about 2.8 million cycles each), comparing the 84 output bits in every cycle. They agreed from a start of zeros, and from all ones and from a random start once reset had acted, apart from ``res_data`` while ``res_valid`` is low, which has no reset.
+
+``pke4/rtl.patch`` makes the RTL say what the hardware does. The top derives ``ALTERNATE_BANKS`` from the pass counts of the four lengths and passes it to the sequencer and the tail. Where every count is even, the bank bits are constants and no register holds them; with three or five elements the registers stay as released. ``pke4/sources.sh`` applies the patch after the element count and stops if it leaves the top without the parameter. On the patched sources the bench is unchanged (4,440 cycles for a 2048-bit multiply, 23,656 for each 1024-bit job), and ``rtl`` on their synthesis, run with ``synth.v`` standing in for the final netlist, passed:
+
+.. code-block:: text
+
+   registers  5882 of 5883 registers' next states proved equal to the RTL
+   macros     1180 of 1180 macro inputs proved equal to the RTL
+   random     0 differences from the RTL in 64 random runs of 20000 cycles
+   note: not a full proof: 1 of 18845 compare points rest on 20000 random cycles (u_sequencer.pass_index[6])
+
+Spare flops and the delivered constraints
+-----------------------------------------
+
+The spare flop stays. A metal-only change that needs a register has no other source of one, and the flop's clock pin is tied low so that it stands on no clock tree, as the requirements ask. OpenSTA's ``check_setup`` therefore reports the 68 spare flops' clock pins as unclocked when the delivered constraints are read with the netlist, and ``check_views`` used to fail on any such warning. It now reads the spare list that ``make views_pke4`` delivers as ``jericho_pke_spares.txt`` and accepts an unclocked pin only where it is the clock pin of a listed spare flop. Any other unclocked pin still fails it, and ``check_views_negative`` runs it with ``spare_0_flop`` taken off the list, where it must fail. On the views of 606617c it passed with 68 such pins in each mode. ``doc/integration.rst`` tells the top level to expect them. Writing the spare list had itself failed (``check_spares`` sorted with an option that Tcl lacks, after the checks had run), so no list had been written before.
+
+Clock wires and antenna repair
+------------------------------
+
+The first ECO round was run again from ``route.odb`` of 606617c with each routing step traced. Its first detailed route kept all 1,211 clock wires (``check_clock_wires`` against ``route.odb`` passed on the DEF written after it). The router's search and repair is not the cause. Antenna repair then found one new net over the limit, the enable net of element 3's clock gate (``net21622``, cumulative area ratio 381.8 against 200 at ``g_element[3].u_gate.u_cell/GATE``), put a diode beside the gate and took out the wires of all four nets on the gate: the enable, the scan enable, the gate's output and its clock input ``clknet_leaf_3_core_clk``. The second detailed route then routed the trunk net anew. Two other remedies were tried on the same round and failed: marking the clock wires FIXED (``dbNet::setWireType``), which the router ignores, and antenna repair by jumpers only, which inserted none and left the violation.
+
+The derivative's eco stage now wraps ``repair_antennas``: it copies every clock net's wire before the repair, and gives a clock net whose wire was taken out while its pins are unchanged its copy back before the router runs (``pke4/eco.tcl``). A diode on a clock net itself changes that net's pins, and the net is then routed again and counted as changed. The same first round from the same ``route.odb`` with the wrapper gave two clock nets their wires back (the trunk net and the gate's output), its second detailed route ended with 0 violations and no antenna violation, and ``check_clock_wires`` then passed: all 1,211 clock nets keep their detailed-routed wires.
+
 Checks run on the derivative
 ----------------------------
 
