@@ -1,7 +1,7 @@
 Jericho-PKE4, the four-element derivative
 =========================================
 
-Jericho-PKE4 is release 1.1 at four elements. ``pke4/sources.sh`` copies the locked ``rtl/`` and ``tb/``, applies ECO 1's two patches and sets the top's default NUM_ELEMENTS to 4 in ``build/pke4/src``. It stops if the edit changes nothing or LOCK is missing. The derivative's stages are the files in ``pke4/``, and the release's stage scripts run unchanged where the step is the same (power grid, placement, global route, detailed route and the final stage). Every figure below comes from one build folder, at 4 threads for synthesis to the tree stage and 8 for routing, unless a row says otherwise. Synthesis, floorplan, power grid and placement were built by the scripts of ee75eb2, which later commits did not change. The tree stage, global route and detailed route were built again by those of f3205a8, after the spare tie nets were renamed, the first ECO round by those of 93bf5c0, whose first round does what this version's does, and the second and third rounds, the final stage and the GDS by those of 606617c.
+Jericho-PKE4 is release 1.1 at four elements. ``pke4/sources.sh`` copies the locked ``rtl/`` and ``tb/``, applies ECO 1's two patches, sets the top's default NUM_ELEMENTS to 4 and, since bf78359, applies the derivative's own ``pke4/rtl.patch`` in ``build/pke4/src``. It stops if the edit changes nothing or LOCK is missing. The derivative's stages are the files in ``pke4/``, and the release's stage scripts run unchanged where the step is the same (power grid, placement, global route, detailed route and the final stage). Every figure below comes from one build folder, at 4 threads for synthesis to the tree stage and 8 for routing, unless a row says otherwise. Synthesis, floorplan, power grid and placement were built by the scripts of ee75eb2, which later commits did not change. The tree stage, global route and detailed route were built again by those of f3205a8, after the spare tie nets were renamed, the first ECO round by those of 93bf5c0, whose first round does what this version's does, and the second and third rounds, the final stage and the GDS by those of 606617c. That layout's sign-off found three faults, and the last sections give their causes and the layout built again with the fixes, from synthesis, by the scripts of bf78359 up to detailed routing and of 4132887 from the eco stage on.
 
 Sources and the first synthesis
 -------------------------------
@@ -228,35 +228,7 @@ With that, the rounds ran from the first round's database:
 
 The second round's slew repair resized the one driver whose net held all seven slew misses, which also took setup from +0.013 to +0.040 ns. The third round found nothing to repair and wrote ``eco.odb``. The final stage read the same figures: setup +0.040 ns at slow, hold +0.050 ns at fast and +0.106 ns at slow, 62.6% utilization, ``core_clk`` registers at a mean of 1.940 ns and ``cfg_clk`` at 1.918 ns at slow.
 
-Clock wires after the first round, compared with ``route.odb`` by ``pke4/check_clock_wires.py``: one trunk net of 1,211 clock nets, ``clknet_leaf_3_core_clk`` (``core_clk`` to the clock gates of element 3 and two SRAMs), has another route, a few tracks off along its whole length. Its rule was held off like the others, and it has no new pin. Why the router routed it again was not traced. Without the held rules the release's case moved 32 nets.
-
-RTL change at four elements
----------------------------
-
-``rtl`` failed on the layout of 606617c because synthesis had dropped registers that the RTL still holds. With four elements the pass count of every operand length is even (16, 32, 48 and 64 passes, against 22, 43, 64 and 86 with three), so ``bank_base`` in the sequencer, which flips with the low bit of the pass count at each multiply, keeps the value 1 that it takes when a job starts. It has no reset and is read only while a job runs, so Yosys replaced it by a constant, and with it ``previous_source_bank``, ``copy_source_bank`` and the tail's ``copy_source`` and ``product_b_read``: the copy never reads product bank B. ``rtl`` pairs registers one cycle at a time, so it took the dropped registers as free, found the copy reading bank B from a start that no reset reaches, and the difference spread to 679 registers and four SRAM read enables. ``equiv`` compares two netlists with the same registers dropped and passed.
-
-Before the change, the generated RTL and ``synth.v`` were run side by side in Verilator over all seven bench runs (about 2.8 million cycles each), comparing the 84 output bits in every cycle. They agreed from a start of zeros, and from all ones and from a random start once reset had acted, apart from ``res_data`` while ``res_valid`` is low, which has no reset.
-
-``pke4/rtl.patch`` makes the RTL say what the hardware does. The top derives ``ALTERNATE_BANKS`` from the pass counts of the four lengths and passes it to the sequencer and the tail. Where every count is even, the bank bits are constants and no register holds them; with three or five elements the registers stay as released. ``pke4/sources.sh`` applies the patch after the element count and stops if it leaves the top without the parameter. On the patched sources the bench is unchanged (4,440 cycles for a 2048-bit multiply, 23,656 for each 1024-bit job), and ``rtl`` on their synthesis, run with ``synth.v`` standing in for the final netlist, passed:
-
-.. code-block:: text
-
-   registers  5882 of 5883 registers' next states proved equal to the RTL
-   macros     1180 of 1180 macro inputs proved equal to the RTL
-   random     0 differences from the RTL in 64 random runs of 20000 cycles
-   note: not a full proof: 1 of 18845 compare points rest on 20000 random cycles (u_sequencer.pass_index[6])
-
-Spare flops and the delivered constraints
------------------------------------------
-
-The spare flop stays. A metal-only change that needs a register has no other source of one, and the flop's clock pin is tied low so that it stands on no clock tree, as the requirements ask. OpenSTA's ``check_setup`` therefore reports the 68 spare flops' clock pins as unclocked when the delivered constraints are read with the netlist, and ``check_views`` used to fail on any such warning. It now reads the spare list that ``make views_pke4`` delivers as ``jericho_pke_spares.txt`` and accepts an unclocked pin only where it is the clock pin of a listed spare flop. Any other unclocked pin still fails it, and ``check_views_negative`` runs it with ``spare_0_flop`` taken off the list, where it must fail. On the views of 606617c it passed with 68 such pins in each mode. ``doc/integration.rst`` tells the top level to expect them. Writing the spare list had itself failed (``check_spares`` sorted with an option that Tcl lacks, after the checks had run), so no list had been written before.
-
-Clock wires and antenna repair
-------------------------------
-
-The first ECO round was run again from ``route.odb`` of 606617c with each routing step traced. Its first detailed route kept all 1,211 clock wires (``check_clock_wires`` against ``route.odb`` passed on the DEF written after it). The router's search and repair is not the cause. Antenna repair then found one new net over the limit, the enable net of element 3's clock gate (``net21622``, cumulative area ratio 381.8 against 200 at ``g_element[3].u_gate.u_cell/GATE``), put a diode beside the gate and took out the wires of all four nets on the gate: the enable, the scan enable, the gate's output and its clock input ``clknet_leaf_3_core_clk``. The second detailed route then routed the trunk net anew. Two other remedies were tried on the same round and failed: marking the clock wires FIXED (``dbNet::setWireType``), which the router ignores, and antenna repair by jumpers only, which inserted none and left the violation.
-
-The derivative's eco stage now wraps ``repair_antennas``: it copies every clock net's wire before the repair, and gives a clock net whose wire was taken out while its pins are unchanged its copy back before the router runs (``pke4/eco.tcl``). A diode on a clock net itself changes that net's pins, and the net is then routed again and counted as changed. The same first round from the same ``route.odb`` with the wrapper gave two clock nets their wires back (the trunk net and the gate's output), its second detailed route ended with 0 violations and no antenna violation, and ``check_clock_wires`` then passed: all 1,211 clock nets keep their detailed-routed wires.
+Clock wires after the first round, compared with ``route.odb`` by ``pke4/check_clock_wires.py``: one trunk net of 1,211 clock nets, ``clknet_leaf_3_core_clk`` (``core_clk`` to the clock gates of element 3 and two SRAMs), has another route, a few tracks off along its whole length. Its rule was held off like the others, and it has no new pin. Without the held rules the release's case moved 32 nets. The cause, antenna repair on a cell of that net, is traced under Clock wires and antenna repair below.
 
 Checks run on the derivative
 ----------------------------
@@ -318,9 +290,9 @@ Sign-off run on the layout of 606617c
 
 Setup is +0.040 ns at slow and hold +0.041 ns at fast in func, and shift setup +19.69 ns. The sum of the power check's instance table is 72.9 mW at typical with the workload's activity (53.1 mW internal, 19.8 mW switching), against 63.6 mW for release 1.0. LVS passed, since the spares' supply pins touch the rails in the layout although the database joins them to no net. IR drop and DRC had not finished when this record was written.
 
-``rtl`` compares the final netlist with the derivative's generated RTL, while ``equiv`` proved the final netlist equal to the synthesized one. So the difference lies between the RTL and its synthesis, or in how ``rtl`` pairs their registers (it also noted 251 RTL registers and 45 netlist registers without a partner, among them the ``port_flip_bit`` registers that both contain). The bench passes on both netlists (``gatesim``). The cause was not traced. Release 1.1's ``rtl`` passed on the same sources at three elements.
+``rtl`` compares the final netlist with the derivative's generated RTL, while ``equiv`` proved the final netlist equal to the synthesized one. So the difference lies between the RTL and its synthesis, or in how ``rtl`` pairs their registers (it also noted 251 RTL registers and 45 netlist registers without a partner, among them the ``port_flip_bit`` registers that both contain). The bench passes on both netlists (``gatesim``). Release 1.1's ``rtl`` passed on the same sources at three elements. The cause is under RTL change at four elements below.
 
-``grid`` found the 680 spare and tie cells with their supply pins on no net. The tree stage set them do-not-touch before any ``global_connect`` had run on them, and ``global_connect`` leaves a do-not-touch cell's pins alone. The tree stage now joins the supplies first, and ``check_spares`` reports a spare or spare tie cell whose supply pin is on no supply net (1,360 such pins on this layout, as ``grid`` counted). The layout has not been built again with the fix.
+``grid`` found the 680 spare and tie cells with their supply pins on no net. The tree stage set them do-not-touch before any ``global_connect`` had run on them, and ``global_connect`` leaves a do-not-touch cell's pins alone. The tree stage now joins the supplies first, and ``check_spares`` reports a spare or spare tie cell whose supply pin is on no supply net (1,360 such pins on this layout, as ``grid`` counted).
 
 The own checks on this layout: scan shift through all eight chains (160, 797 x 5, 799 and 792 flops), the four-state reset, the carry loop (18 endpoints in each of the four elements, worst +0.808 ns, all single-cycle), the clock trees (means 10 ps apart at slow and 2 ps at fast, no net over eight loads, highest clock-pin slew 0.417 ns of 0.595 at the operand SRAM), utilization 62.6% of the fixed outline, and TopMetal2 empty passed, with their negative tests. ``check_views`` failed:
 
@@ -328,4 +300,32 @@ The own checks on this layout: scan shift through all eight chains (160, 797 x 5
 
    check_views: FAIL OpenSTA on /work/main/build/views_pke4/jericho_pke_func.sdc: Warning: There are 68 unclocked register/latch pins.
 
-The 68 pins are the clock pins of the spare flops, tied low so that no spare stands on a clock tree. ``signoff`` passes ``constrained`` on the same layout, but a top level that reads the delivered constraints and netlist will see the warning. No exception was added. Whether the spare flop stays, and how the check and the integration notes treat its clock pin, is still to be decided. ``check_clock_wires`` failed on the one trunk net that the first ECO round routed again (above), and ``check_spares`` on the supplies.
+The 68 pins are the clock pins of the spare flops, tied low so that no spare stands on a clock tree. ``signoff`` passes ``constrained`` on the same layout, but a top level that reads the delivered constraints and netlist will see the warning. No exception was added. The decision is under Spare flops and the delivered constraints below. ``check_clock_wires`` failed on the one trunk net that the first ECO round routed again (above), and ``check_spares`` on the supplies.
+
+RTL change at four elements
+---------------------------
+
+``rtl`` failed on the layout of 606617c because synthesis had dropped registers that the RTL still holds. With four elements the pass count of every operand length is even (16, 32, 48 and 64 passes, against 22, 43, 64 and 86 with three), so ``bank_base`` in the sequencer, which flips with the low bit of the pass count at each multiply, keeps the value 1 that it takes when a job starts. It has no reset and is read only while a job runs, so Yosys replaced it by a constant, and with it ``previous_source_bank``, ``copy_source_bank`` and the tail's ``copy_source`` and ``product_b_read``: the copy never reads product bank B. ``rtl`` pairs registers one cycle at a time, so it took the dropped registers as free, found the copy reading bank B from a start that no reset reaches, and the difference spread to 679 registers and four SRAM read enables. ``equiv`` compares two netlists with the same registers dropped and passed.
+
+Before the change, the generated RTL and ``synth.v`` were run side by side in Verilator over all seven bench runs (about 2.8 million cycles each), comparing the 84 output bits in every cycle. They agreed from a start of zeros, and from all ones and from a random start once reset had acted, apart from ``res_data`` while ``res_valid`` is low, which has no reset.
+
+``pke4/rtl.patch`` makes the RTL say what the hardware does. The top derives ``ALTERNATE_BANKS`` from the pass counts of the four lengths and passes it to the sequencer and the tail. Where every count is even, the bank bits are constants and no register holds them; with three or five elements the registers stay as released. ``pke4/sources.sh`` applies the patch after the element count and stops if it leaves the top without the parameter. On the patched sources the bench is unchanged (4,440 cycles for a 2048-bit multiply, 23,656 for each 1024-bit job), and ``rtl`` on their synthesis, run with ``synth.v`` standing in for the final netlist, passed:
+
+.. code-block:: text
+
+   registers  5882 of 5883 registers' next states proved equal to the RTL
+   macros     1180 of 1180 macro inputs proved equal to the RTL
+   random     0 differences from the RTL in 64 random runs of 20000 cycles
+   note: not a full proof: 1 of 18845 compare points rest on 20000 random cycles (u_sequencer.pass_index[6])
+
+Spare flops and the delivered constraints
+-----------------------------------------
+
+The spare flop stays. A metal-only change that needs a register has no other source of one, and the flop's clock pin is tied low so that it stands on no clock tree, as the requirements ask. OpenSTA's ``check_setup`` therefore reports the 68 spare flops' clock pins as unclocked when the delivered constraints are read with the netlist, and ``check_views`` used to fail on any such warning. It now reads the spare list that ``make views_pke4`` delivers as ``jericho_pke_spares.txt`` and accepts an unclocked pin only where it is the clock pin of a listed spare flop. Any other unclocked pin still fails it, and ``check_views_negative`` runs it with ``spare_0_flop`` taken off the list, where it must fail. On the views of 606617c it passed with 68 such pins in each mode. ``doc/integration.rst`` tells the top level to expect them. Writing the spare list had itself failed (``check_spares`` sorted with an option that Tcl lacks, after the checks had run), so no list had been written before.
+
+Clock wires and antenna repair
+------------------------------
+
+The first ECO round was run again from ``route.odb`` of 606617c with each routing step traced. Its first detailed route kept all 1,211 clock wires (``check_clock_wires`` against ``route.odb`` passed on the DEF written after it). The router's search and repair is not the cause. Antenna repair then found one new net over the limit, the enable net of element 3's clock gate (``net21622``, cumulative area ratio 381.8 against 200 at ``g_element[3].u_gate.u_cell/GATE``), put a diode beside the gate and took out the wires of all four nets on the gate: the enable, the scan enable, the gate's output and its clock input ``clknet_leaf_3_core_clk``. The second detailed route then routed the trunk net anew. Two other remedies were tried on the same round and failed: marking the clock wires FIXED (``dbNet::setWireType``), which the router ignores, and antenna repair by jumpers only, which inserted none and left the violation.
+
+The derivative's eco stage now wraps ``repair_antennas``: it copies every clock net's wire before the repair, and gives a clock net whose wire was taken out while its pins are unchanged its copy back before the router runs (``pke4/eco.tcl``). A diode on a clock net itself changes that net's pins, and the net is then routed again and counted as changed. The same first round from the same ``route.odb`` with the wrapper gave two clock nets their wires back (the trunk net and the gate's output), its second detailed route ended with 0 violations and no antenna violation, and ``check_clock_wires`` then passed: all 1,211 clock nets keep their detailed-routed wires.

@@ -336,3 +336,53 @@ Every run that decided something is listed here, newest last. Timing is at the s
      - 0
      - 48,468 cells, 62.6% utilization; grid and rtl fail
      - ``pke4.rst``
+   * - Jericho-PKE4 with its RTL patch, placement
+     - bf78359, ``pke4/rtl.patch``
+     - placement
+     - +0.030
+     - 0
+     - -0.288
+     - -
+     - -
+     - 1,149,714, 59.8%
+     - ``pke4.rst``
+   * - Jericho-PKE4 with its RTL patch, clock trees
+     - bf78359
+     - clock tree, trunk rule, spares
+     - +0.006
+     - 0
+     - +0.043
+     - -
+     - -
+     - 1,199,167, 62.4%
+     - ``pke4.rst``
+   * - Jericho-PKE4 with its RTL patch, global route
+     - bf78359
+     - global route
+     - -0.120
+     - -0.774
+     - +0.053
+     - 0
+     - -
+     - 1,201,996, 62.5%
+     - ``pke4.rst``
+   * - Jericho-PKE4 with its RTL patch, detailed route
+     - bf78359
+     - detailed route
+     - -0.015
+     - -0.015
+     - +0.013
+     - 0
+     - 0
+     - 2,570,740 um of wire
+     - ``pke4.rst``
+   * - Jericho-PKE4 with its RTL patch, final layout
+     - 4132887 (eco stage with the clock wires given back)
+     - GDS
+     - +0.098
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 62.5% utilization
+     - ``pke4.rst``
