@@ -126,7 +126,7 @@ Jericho-PKE4 (``signoff/jericho_pke4.toml``) was reviewed the same way against t
      - Spares placed during placement reach the scan stage, which stitches every scan flop into the chains, so a spare flop with its clock and data tied breaks its chain or has no clock to be chained under.
      - serious
      - Spares are placed at the end of the tree stage, after scan stitching and the trees, in free sites, with their inputs tied, on no chain and no clock net.
-     - ``make pke4_check_spares`` and its spoiled inputs, scan shift through all eight chains of the derivative's netlist (so far the tree stage's, ``runs/pke4.rst``)
+     - ``make pke4_check_spares`` and its spoiled inputs, and scan shift through all eight chains of the derivative's final netlist (``make own_checks_pke4`` on the layout of 4132887, ``runs/pke4.rst``)
    * - D5
      - The size check allows synthesized logic cells up to 1.5 times the limit's cells, so a ceiling of 60,000 allows 90,000.
      - decision

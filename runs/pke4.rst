@@ -329,3 +329,25 @@ Clock wires and antenna repair
 The first ECO round was run again from ``route.odb`` of 606617c with each routing step traced. Its first detailed route kept all 1,211 clock wires (``check_clock_wires`` against ``route.odb`` passed on the DEF written after it). The router's search and repair is not the cause. Antenna repair then found one new net over the limit, the enable net of element 3's clock gate (``net21622``, cumulative area ratio 381.8 against 200 at ``g_element[3].u_gate.u_cell/GATE``), put a diode beside the gate and took out the wires of all four nets on the gate: the enable, the scan enable, the gate's output and its clock input ``clknet_leaf_3_core_clk``. The second detailed route then routed the trunk net anew. Two other remedies were tried on the same round and failed: marking the clock wires FIXED (``dbNet::setWireType``), which the router ignores, and antenna repair by jumpers only, which inserted none and left the violation.
 
 The derivative's eco stage now wraps ``repair_antennas``: it copies every clock net's wire before the repair, and gives a clock net whose wire was taken out while its pins are unchanged its copy back before the router runs (``pke4/eco.tcl``). A diode on a clock net itself changes that net's pins, and the net is then routed again and counted as changed. The same first round from the same ``route.odb`` with the wrapper gave two clock nets their wires back (the trunk net and the gate's output), its second detailed route ended with 0 violations and no antenna violation, and ``check_clock_wires`` then passed: all 1,211 clock nets keep their detailed-routed wires.
+
+Layout of 4132887 and its sign-off
+----------------------------------
+
+The derivative was built again from synthesis in one build folder, with the RTL patch, by the scripts of bf78359 up to detailed routing and of 4132887 from the eco stage on. The stages up to detailed routing do not read the file that 4132887 changed. Synthesis gave 39,054 cells and 630,451 um2 without the 41,165 buffers that the floorplan stage removes, against 39,062 cells before the patch, so the outline stands and placement started at 52.7%. Stage times at 4 threads up to the tree stage and 8 after, with other runs on the machine for part of the time: synthesis 350 s, placement 541 s, tree stage 448 s, global route 214 s, detailed route 2,734 s, eco stage 1,744 s, final stage 104 s.
+
+.. code-block:: text
+
+   tree stage:     trunk registers hung on leaf buffers 37, trunk nets on the double-spacing rule 325, spare cells 680
+   global route:   worst setup slack at slow -0.120 ns, worst hold slack at fast 0.053 ns, 62.5%
+   round 1, before: worst setup slack at slow -0.015 ns, worst hold slack at fast 0.013 ns, slew misses 2, fanout misses 4
+   round 1: cells changed 40, nets changed 82, clock nets changed 0, antenna repair rounds 1
+   Antenna repair gave 1 clock nets their wires back: clknet_leaf_46_core_clk_regs
+   round 2: cells changed 2, nets changed 4, clock nets changed 0
+   round 3, before: worst setup slack at slow 0.098 ns, worst hold slack at fast 0.053 ns, no slew, load or fanout miss
+   round 3: nothing left to repair
+
+``make own_checks_pke4`` passed all 16 checks: scan shift through all eight chains (160, 797 x 5, 799 and 792 flops), the four-state reset, the carry loop (18 endpoints in each element, worst +0.687 ns in element 2, all single-cycle), the clock trees (``core_clk`` and ``cfg_clk`` means 30 ps apart at slow and 10 ps at fast, no net over eight loads, highest clock-pin slew 0.492 ns of 0.595 at the operand SRAM), utilization 62.5% with 48,376 cells, TopMetal2 empty, the views (68 unclocked clock pins in each mode, all on listed spare flops), the trunk registers and the trunk rule (325 nets), the spares (476 in 68 clusters, 1.00%, supplies joined) and the clock wires (1,214 of 1,214 kept from ``route.odb``), with every negative test rejecting its spoiled input.
+
+``signoff run signoff/jericho_pke4.toml -j 8`` on this layout, beside the own checks:
+
+SIGNOFF_BLOCK

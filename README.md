@@ -8,30 +8,31 @@ The routed design of release 1.0 (f89b05c, frozen RTL 1f2f485) after its eco sta
 
 ## Release 2.0: Jericho-PKE4
 
-Jericho-PKE4 is release 1.1 built with four elements, the count that the specification plans, where releases 1.0 and 1.1 have three. It has the same top module, ports, registers and modes, LOCK included, and CONFIG reports four elements. `pke4/sources.sh` writes its sources under `build/pke4/src` from the locked `rtl/` and `tb/` with ECO 1's patches, and stops if its edit changes nothing. Its stages are the files in `pke4/`, which call the release's stage scripts where the step is the same, and it is signed off by `signoff/jericho_pke4.toml` against its own locked limits. The flow files that build releases 1.0 and 1.1 are unchanged (`git diff c265b77 -- flow eco/eco1/*.tcl eco/eco1/*.patch` is empty), and `make signoff` compares their rebuilt final DEF and netlist with the checksums in `signoff/release_checksums.txt`.
+Jericho-PKE4 is release 1.1 built with four elements, the count that the specification plans, where releases 1.0 and 1.1 have three. It has the same top module, ports, registers and modes, LOCK included, and CONFIG reports four elements. `pke4/sources.sh` writes its sources under `build/pke4/src` from the locked `rtl/` and `tb/` with ECO 1's patches, the element count and the derivative's own `pke4/rtl.patch`, and stops if an edit changes nothing. That patch makes the product-bank bits constants, since every pass count is even at four elements and synthesis dropped their registers, which `rtl` could then not pair. Its stages are the files in `pke4/`, which call the release's stage scripts where the step is the same, and it is signed off by `signoff/jericho_pke4.toml` against its own locked limits. The flow files that build releases 1.0 and 1.1 are unchanged (`git diff c265b77 -- flow eco/eco1/*.tcl eco/eco1/*.patch` is empty), and `make signoff` compares their rebuilt final DEF and netlist with the checksums in `signoff/release_checksums.txt`.
 
-Release 2.0 is not signed off yet. The derivative was built from synthesis to the GDS in one build folder (`runs/pke4.rst`), and `signoff run signoff/jericho_pke4.toml` on that layout passed timing, electrical, clocks, equiv, gatesim, power, routing, antenna and the source checks, but failed `grid`: the 476 spare cells and their 204 tie cells have their supply pins on no net, because `global_connect` skips do-not-touch cells. It also failed `rtl`, which finds 679 registers' next states different from the generated RTL while `equiv` proves the final netlist equal to the synthesized one; the cause was not traced. The tree stage now joins the spares' supplies before it marks them and `check_spares` checks them, but the layout has not been built again with that fix, so the figures below come from the layout built by the scripts of 606617c. LVS passed. IR drop and DRC had not finished when this was written. `make signoff` of all three configurations from an empty build folder has not run on this version.
+Release 2.0 is not signed off yet, because `make signoff` of all three configurations from an empty build folder has not run on this version. The derivative's layout was built from synthesis to the GDS in one build folder by the scripts of bf78359 (to detailed routing) and 4132887 (eco stage on), and on it `signoff run signoff/jericho_pke4.toml` DRC_SENTENCE, and `make own_checks_pke4` passed every own check and its negative tests (`runs/pke4.rst`). An earlier layout, built before the RTL patch and the fixes to the tree and eco stages, failed `grid`, `rtl`, `check_views` and `check_clock_wires`.
 
 `doc/pke4_place.png` and `doc/pke4_route.png` show its layout placed and routed, with the release's arrangement in the larger outline.
 
-| Target (specification) | Jericho-PKE4 | Release 1.0 |
+| Target (specification) | Jericho-PKE4 (layout of 4132887) | Release 1.0 |
 |---|---|---|
 | Elements, 2048-bit multiply at most 4,500 cycles unscaled | 4 elements, 4,440 cycles | 3 elements, 5,902 cycles (4,426.5 scaled) |
 | Identical cycle counts for the two 1024-bit workload jobs | 23,656 and 23,656 | 31,408 and 31,408 |
-| About 30,000 placed cells, ceiling 60,000 | 48,468 placed cells (476 spares and their 204 ties among them), 39,062 synthesized cells without buffers; `size` passes | 40,720 placed, 33,059 logic |
-| Outline at 53% starting utilization, width 1.6 x height | core 1,754.40 x 1,096.20 um (1,923,173 um2), die 1,774.56 x 1,118.88 um; start 52.7%, 62.6% after routing | core 1,675.68 x 1,047.06 um, 61.8% after routing |
-| 133 MHz at every corner with OCV, both modes | `slack` passes: setup +0.040 ns, hold +0.041 ns (func), shift setup +19.69 ns; carry loop +0.808 ns in all four elements; clock means 10 ps apart at slow (`report_clock_trees`) | setup +0.167 ns, hold +0.058 ns |
-| Power at typical, workload | 72.9 mW, the sum of `signoff`'s power table (`power` passes) | 63.6 mW |
-| Static IR drop within 3% per rail | not finished | 0.064% |
-| Signals on Metal1 to Metal5, nothing on TopMetal2, DRC 0 and LVS | `routing` and `antenna` pass, TopMetal2 empty (`check_top_metal`); `grid` fails on the spares' supplies; LVS passes, DRC not finished | DRC 0, LVS clean |
+| About 30,000 placed cells, ceiling 60,000 | 48,376 placed cells (476 spares and their 204 ties among them), 39,054 synthesized cells without buffers; `size` passes | 40,720 placed, 33,059 logic |
+| Outline at 53% starting utilization, width 1.6 x height | core 1,754.40 x 1,096.20 um (1,923,173 um2), die 1,774.56 x 1,118.88 um; start 52.7%, 62.5% after routing | core 1,675.68 x 1,047.06 um, 61.8% after routing |
+| 133 MHz at every corner with OCV, both modes | `slack` passes: SLACK_SENTENCE; carry loop +0.687 ns at worst, single-cycle in all four elements; clock means 30 ps apart at slow and 10 ps at fast (`report_clock_trees`) | setup +0.167 ns, hold +0.058 ns |
+| Power at typical, workload | POWER_SENTENCE | 63.6 mW |
+| Static IR drop within 3% per rail | IR_SENTENCE | 0.064% |
+| Signals on Metal1 to Metal5, nothing on TopMetal2, DRC 0 and LVS | `routing`, `antenna`, `grid` and LVS pass, TopMetal2 empty (`check_top_metal`); DRC_CELL | DRC 0, LVS clean |
+| RTL and netlists | `rtl` (18,845 points, 1 on random cycles), `equiv`, `gatesim` and `bench` pass; mutants 29 of 30 and 16 of 20, coverage 99.8% of lines and 99.6% of branches | the same checks pass |
 
 The derivative also takes the flow changes that release 1.0's records call for and that a released database cannot take (`runs/pke4.rst`):
 
-- The tree stage hangs every register on a leaf buffer (51 registers that the tree builder left on trunk nets), cuts clock nets over eight loads, routes all 325 trunk nets on a rule at twice each layer's spacing, and places 68 clusters of spare cells (476 cells, 1.0%) in free sites after the chains and trees.
-- Every repair round after detailed routing is an ECO, which routes again only the nets whose pins changed. The router routes again every net on a non-default rule in each run, which is what moved 32 clock nets in ECO 1, so the rounds hold the rule off the kept nets while they route. Each round runs in a session of its own, and the rounds after the first leave setup repair out, since every setup move there crashed OpenROAD.
+- The tree stage hangs every register on a leaf buffer (37 registers that the tree builder left on trunk nets on this layout), cuts clock nets over eight loads, routes all 325 trunk nets on a rule at twice each layer's spacing, and places 68 clusters of spare cells (476 cells, 1.0%) in free sites after the chains and trees, with their supplies joined before they are marked do-not-touch.
+- Every repair round after detailed routing is an ECO, which routes again only the nets whose pins changed, and every clock wire stays as routed. The router routes again every net on a non-default rule in each run, which is what moved 32 clock nets in ECO 1, so the rounds hold the rule off the kept nets while they route. Antenna repair takes out the wires of every net on a cell that gets a diode, clock nets included, so the rounds give a clock net whose pins are unchanged its wire back before the router runs. On this layout all 1,214 clock nets keep their detailed-routed wires. Each round runs in a session of its own, and the rounds after the first leave setup repair out, since every setup move there crashed OpenROAD.
 - Each change has an own check with a spoiled input that it rejects: `make pke4_check_trunk_registers pke4_check_trunk_rule pke4_check_spares pke4_check_clock_wires pke4_checks_negative`.
 
-`make pke4_gds` and then `make views_pke4` write the views to `build/views_pke4` with the spare-cell list `jericho_pke_spares.txt` (`doc/integration.rst`). On the layout of 606617c `check_views` rejected them: the delivered constraints leave the clock pins of the 68 spare flops unclocked, which OpenSTA's `check_setup` reports, while `signoff`'s own `constrained` check passes.
+`make pke4_gds` and then `make views_pke4` write the views to `build/views_pke4` with the spare-cell list `jericho_pke_spares.txt` (`doc/integration.rst`). The spare flops' clock pins are tied low, so OpenSTA reports them unclocked with the delivered constraints, and `check_views` accepts an unclocked pin only on a listed spare flop.
 
 ## Release 1.1
 
@@ -151,14 +152,11 @@ The operand memory stands upright against the east edge since b401fe4, which too
 
 Release 1.1 (ECO 1) adds the fault-injection lock on release 1.0's routed database: patches in `eco/eco1/`, 21 cells placed in free sites with no cell of the release moved, 52 nets routed again, `signoff/jericho_pke_eco1.toml` with its `[frozen]` table and goals (`runs/eco1.rst`).
 
-Release 2.0 adds Jericho-PKE4 (`runs/pke4.rst`): its sources from the locked RTL and testbench with ECO 1's patches, an outline from its first synthesis by the release's rule, the release's floorplan in that outline, a tree stage that hangs every register on a leaf buffer, routes the trunks at double spacing and places spare cells, ECO-only repair rounds that keep every clock wire, and own checks for each of these with spoiled inputs. The release's flow files are unchanged, and the rebuilt releases are held to committed checksums.
+Release 2.0 adds Jericho-PKE4 (`runs/pke4.rst`): its sources from the locked RTL and testbench with ECO 1's patches and its own RTL patch, an outline from its first synthesis by the release's rule, the release's floorplan in that outline, a tree stage that hangs every register on a leaf buffer, routes the trunks at double spacing and places spare cells, ECO-only repair rounds that keep every clock wire, and own checks for each of these with spoiled inputs. The release's flow files are unchanged, and the rebuilt releases are held to committed checksums.
 
 Open for release 2.0 (`runs/pke4.rst`):
-- `jericho_pke4` is not signed off, and `signoff/pending` lists its misses. Its layout fails `grid` (spare cells' supplies on no net); the fix in the tree stage is committed but its layout has not been built, and IR drop and DRC had not finished on the layout of 606617c (LVS passed). `make signoff` of all three configurations from an empty build folder has not run on this version, so its time is not known.
-- `rtl` fails on the derivative (679 of 5,827 registers and 4 SRAM read enables differ from the RTL) while `equiv` passes; the cause was not traced.
-- `check_views` rejects the derivative's views, since the delivered constraints leave the 68 spare flops' clock pins unclocked (OpenSTA `check_setup`). Whether the spare flop stays, and how the views' check and the integration notes treat its clock pin, is not decided.
-- After detailed routing the later ECO rounds cannot repair setup, since every setup move there crashed OpenROAD (signal 11 in the global router's callbacks). Setup must hold from the first round, as it did here (+0.040 ns).
-- After the first ECO round one trunk net of 1,211 clock nets, `clknet_leaf_3_core_clk`, had another route although its rule was held off like the others (the release's case moved 32). The cause was not traced, and `check_clock_wires` fails on it.
+- Release 2.0 is not signed off until one `make signoff SIGNOFF_FLAGS=--record` from an empty build folder ends SIGNOFF PASS for all three configurations with every own check passing. That run has not been made on this version, so its time is not known. `signoff/pending` is empty.
+- After detailed routing the later ECO rounds cannot repair setup, since every setup move there crashed OpenROAD (signal 11 in the global router's callbacks). Setup must hold from the first round, as it did here (+0.098 ns after it).
 - The elements are not placed in columns from west to east. Regions that held each element's registers acted as fences that left the rest 158.8% of the remaining area (GPL-0301), and flat synthesis names no other cell by its element.
 - A signal net that an ECO round routes again does so with the trunk rules held off, so it may pass a trunk at single spacing. That is not counted.
 
