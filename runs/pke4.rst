@@ -350,4 +350,73 @@ The derivative was built again from synthesis in one build folder, with the RTL 
 
 ``signoff run signoff/jericho_pke4.toml -j 8`` on this layout, beside the own checks:
 
-SIGNOFF_BLOCK
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 20 s
+   PASS  structure    7 of 7 items passed, 24 s
+   PASS  bench        11 of 11 items passed, 46 s
+   PASS  antenna      1 of 1 items passed, 117 s
+   PASS  placement    3 of 3 items passed, 122 s
+   PASS  crossings    7 of 7 items passed, 134 s
+   PASS  equiv        6 of 6 items passed, 159 s
+   PASS  parasitics   3 of 3 items passed, 173 s
+   PASS  electrical   19 of 19 items passed, 176 s
+   PASS  slack        30 of 30 items passed, 183 s
+   PASS  corners      12 of 12 items passed, 186 s
+   PASS  grid         7 of 7 items passed, 240 s
+   PASS  coverage     3 of 3 items passed, 296 s
+   PASS  constrained  19 of 19 items passed, 342 s
+   PASS  clocks       16 of 16 items passed, 342 s
+   PASS  exceptions   3 of 3 items passed, 342 s
+   PASS  sdc          21 of 21 items passed, 344 s
+   PASS  routing      6 of 6 items passed, 625 s
+   PASS  macros       11 of 11 items passed, 709 s
+   PASS  power        4 of 4 items passed, 755 s
+   PASS  gatesim      14 of 14 items passed, 803 s
+   PASS  ir           2 of 2 items passed, 885 s
+   PASS  mutants      2 of 2 items passed, 1151 s
+   PASS  lvs          11 of 11 items passed, 1200 s
+   PASS  rtl          7 of 7 items passed, 1219 s
+   PASS  drc          3 of 3 items passed, 4750 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for jericho_pke4: run once with --record, and commit it
+   SIGNOFF FAIL jericho_pke4 (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+Every check of the layout passed. ``record`` failed only because the run was made without ``--record`` and ``runs/signoff.csv`` had no row for the derivative, so this run is not a sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Jericho-PKE4, layout of 4132887
+     - Release 1.0, f89b05c
+   * - Logic cells (``size``), placed cells
+     - 39,046 and 48,376 (476 spares and 204 their ties among them)
+     - 33,059 and 40,720
+   * - Core and utilization after routing
+     - 1,754.40 x 1,096.20 um, 62.5%
+     - 1,675.68 x 1,047.06 um, 61.8%
+   * - Setup at slow, hold at fast, func
+     - +0.098 ns, +0.051 ns
+     - +0.167 ns, +0.058 ns
+   * - Shift setup at slow
+     - +19.74 ns
+     - +19.67 ns
+   * - Power at typical, workload
+     - 73.0 mW (clock trees 21.4 mW)
+     - 63.6 mW
+   * - Static IR drop
+     - 0.087% on VSS, 0.067% on VDD
+     - 0.064%
+   * - DRC, LVS
+     - 0 markers over 862 rules (4,750 s), LVS clean over 48,626 nets
+     - 0, clean
+
+The worst setup path runs from ``u_head.out_valid`` to element 0's ``quotient_seed[15]``, and the worst hold path at fast from element 3's ``n_pipe[50]`` to the tail's ``subtract_n[12]`` scan input. Clock-pin slew is 40 ps at typical at most, and port skew 0.119 ns.

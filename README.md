@@ -10,7 +10,7 @@ The routed design of release 1.0 (f89b05c, frozen RTL 1f2f485) after its eco sta
 
 Jericho-PKE4 is release 1.1 built with four elements, the count that the specification plans, where releases 1.0 and 1.1 have three. It has the same top module, ports, registers and modes, LOCK included, and CONFIG reports four elements. `pke4/sources.sh` writes its sources under `build/pke4/src` from the locked `rtl/` and `tb/` with ECO 1's patches, the element count and the derivative's own `pke4/rtl.patch`, and stops if an edit changes nothing. That patch makes the product-bank bits constants, since every pass count is even at four elements and synthesis dropped their registers, which `rtl` could then not pair. Its stages are the files in `pke4/`, which call the release's stage scripts where the step is the same, and it is signed off by `signoff/jericho_pke4.toml` against its own locked limits. The flow files that build releases 1.0 and 1.1 are unchanged (`git diff c265b77 -- flow eco/eco1/*.tcl eco/eco1/*.patch` is empty), and `make signoff` compares their rebuilt final DEF and netlist with the checksums in `signoff/release_checksums.txt`.
 
-Release 2.0 is not signed off yet, because `make signoff` of all three configurations from an empty build folder has not run on this version. The derivative's layout was built from synthesis to the GDS in one build folder by the scripts of bf78359 (to detailed routing) and 4132887 (eco stage on), and on it `signoff run signoff/jericho_pke4.toml` DRC_SENTENCE, and `make own_checks_pke4` passed every own check and its negative tests (`runs/pke4.rst`). An earlier layout, built before the RTL patch and the fixes to the tree and eco stages, failed `grid`, `rtl`, `check_views` and `check_clock_wires`.
+Release 2.0 is not signed off yet, because `make signoff` of all three configurations from an empty build folder has not run on this version. The derivative's layout was built from synthesis to the GDS in one build folder by the scripts of bf78359 (to detailed routing) and 4132887 (eco stage on), and on it `signoff run signoff/jericho_pke4.toml` passed 29 checks, DRC (0 markers over 862 rules), LVS, IR drop and `rtl` among them, and failed only `record`, since `runs/signoff.csv` held no row of the derivative's figures for a run without `--record`, and `make own_checks_pke4` passed every own check and its negative tests (`runs/pke4.rst`). An earlier layout, built before the RTL patch and the fixes to the tree and eco stages, failed `grid`, `rtl`, `check_views` and `check_clock_wires`.
 
 `doc/pke4_place.png` and `doc/pke4_route.png` show its layout placed and routed, with the release's arrangement in the larger outline.
 
@@ -20,10 +20,10 @@ Release 2.0 is not signed off yet, because `make signoff` of all three configura
 | Identical cycle counts for the two 1024-bit workload jobs | 23,656 and 23,656 | 31,408 and 31,408 |
 | About 30,000 placed cells, ceiling 60,000 | 48,376 placed cells (476 spares and their 204 ties among them), 39,054 synthesized cells without buffers; `size` passes | 40,720 placed, 33,059 logic |
 | Outline at 53% starting utilization, width 1.6 x height | core 1,754.40 x 1,096.20 um (1,923,173 um2), die 1,774.56 x 1,118.88 um; start 52.7%, 62.5% after routing | core 1,675.68 x 1,047.06 um, 61.8% after routing |
-| 133 MHz at every corner with OCV, both modes | `slack` passes: SLACK_SENTENCE; carry loop +0.687 ns at worst, single-cycle in all four elements; clock means 30 ps apart at slow and 10 ps at fast (`report_clock_trees`) | setup +0.167 ns, hold +0.058 ns |
-| Power at typical, workload | POWER_SENTENCE | 63.6 mW |
-| Static IR drop within 3% per rail | IR_SENTENCE | 0.064% |
-| Signals on Metal1 to Metal5, nothing on TopMetal2, DRC 0 and LVS | `routing`, `antenna`, `grid` and LVS pass, TopMetal2 empty (`check_top_metal`); DRC_CELL | DRC 0, LVS clean |
+| 133 MHz at every corner with OCV, both modes | `slack` passes: setup +0.098 ns at slow and hold +0.051 ns at fast in func, shift setup +19.74 ns; carry loop +0.687 ns at worst, single-cycle in all four elements; clock means 30 ps apart at slow and 10 ps at fast (`report_clock_trees`) | setup +0.167 ns, hold +0.058 ns |
+| Power at typical, workload | 73.0 mW (`power` passes), 53.1 mW internal and 19.9 mW switching, 21.4 mW of it in the clock trees | 63.6 mW |
+| Static IR drop within 3% per rail | 0.087% on VSS (1.04 mV) and 0.067% on VDD, fed over the TopMetal1 pin straps | 0.064% |
+| Signals on Metal1 to Metal5, nothing on TopMetal2, DRC 0 and LVS | `routing`, `antenna`, `grid` and LVS pass, TopMetal2 empty (`check_top_metal`); DRC 0 | DRC 0, LVS clean |
 | RTL and netlists | `rtl` (18,845 points, 1 on random cycles), `equiv`, `gatesim` and `bench` pass; mutants 29 of 30 and 16 of 20, coverage 99.8% of lines and 99.6% of branches | the same checks pass |
 
 The derivative also takes the flow changes that release 1.0's records call for and that a released database cannot take (`runs/pke4.rst`):
