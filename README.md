@@ -121,7 +121,7 @@ The targets of release 1.0 against its own run. Every figure comes from the rele
 | `make check_floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 
-CI runs `.ci/run`: the model tests, `signoff` on the sources (lock, design, bench, coverage and mutants), `signoff` on the ECO's and the derivative's sources (lock, design, bench and coverage), the placement of the release and of the derivative with their floorplan checks, the release's negative test, and both early runs. A dry run in a clean clone with an empty HOME took 602 s on 97d8e20 and 784 s on 8bfeeaa beside a sign-off run. The derivative's mutants run outside CI (`make pke4_mutants`), since they take eight minutes. `make signoff` runs outside CI. From an empty build folder at THREADS=8 it took 2 h 51 min for the release: 95 minutes to the GDS (detailed routing 30, the eco stage 47), the own checks, and `signoff`, whose DRC decks alone took 67 minutes.
+CI runs `.ci/run`: the model tests, `signoff` on the sources (lock, design, bench, coverage and mutants), `signoff` on the ECO's and the derivative's sources (lock, design, bench and coverage), the placement of the release and of the derivative with their floorplan checks, the release's negative test, and both early runs. A dry run in a clean clone with an empty HOME took 602 s on 97d8e20, and 784 s on 8bfeeaa and 814 s on 4132887, each beside a sign-off run. The derivative's mutants run outside CI (`make pke4_mutants`), since they take eight minutes. `make signoff` runs outside CI. From an empty build folder at THREADS=8 it took 2 h 51 min for the release: 95 minutes to the GDS (detailed routing 30, the eco stage 47), the own checks, and `signoff`, whose DRC decks alone took 67 minutes.
 
 Required tools: `signoff` (the sign-off command of this machine), OpenROAD with OpenSTA, Yosys with its built-in Slang frontend, Verilator 5, Icarus Verilog 13 or later (`make signoff` only), KLayout with its Python module in `$PYTHON_EXE`, OpenROAD-flow-scripts in `$FLOW_HOME` and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs Debian's `rumur`.
 
