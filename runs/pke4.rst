@@ -389,7 +389,15 @@ The derivative was built again from synthesis in one build folder, with the RTL 
            error run: runs/signoff.csv has no row for jericho_pke4: run once with --record, and commit it
    SIGNOFF FAIL jericho_pke4 (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
 
-Every check of the layout passed. ``record`` failed only because the run was made without ``--record`` and ``runs/signoff.csv`` had no row for the derivative, so this run is not a sign-off.
+Every check of the layout passed. ``record`` failed only because the run was made without ``--record`` and ``runs/signoff.csv`` had no row for the derivative, so this run is not a sign-off. The same command with ``-j 12 --record`` then ran on the same layout and wrote the derivative's row to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4886 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS jericho_pke4: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+That is a sign-off of this layout at its build folder. Release 2.0 still waits for ``make signoff`` of all three configurations from an empty build folder.
 
 .. list-table::
    :header-rows: 1

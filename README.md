@@ -10,7 +10,7 @@ The routed design of release 1.0 (f89b05c, frozen RTL 1f2f485) after its eco sta
 
 Jericho-PKE4 is release 1.1 built with four elements, the count that the specification plans, where releases 1.0 and 1.1 have three. It has the same top module, ports, registers and modes, LOCK included, and CONFIG reports four elements. `pke4/sources.sh` writes its sources under `build/pke4/src` from the locked `rtl/` and `tb/` with ECO 1's patches, the element count and the derivative's own `pke4/rtl.patch`, and stops if an edit changes nothing. That patch makes the product-bank bits constants, since every pass count is even at four elements and synthesis dropped their registers, which `rtl` could then not pair. Its stages are the files in `pke4/`, which call the release's stage scripts where the step is the same, and it is signed off by `signoff/jericho_pke4.toml` against its own locked limits. The flow files that build releases 1.0 and 1.1 are unchanged (`git diff c265b77 -- flow eco/eco1/*.tcl eco/eco1/*.patch` is empty), and `make signoff` compares their rebuilt final DEF and netlist with the checksums in `signoff/release_checksums.txt`.
 
-Release 2.0 is not signed off yet, because `make signoff` of all three configurations from an empty build folder has not run on this version. The derivative's layout was built from synthesis to the GDS in one build folder by the scripts of bf78359 (to detailed routing) and 4132887 (eco stage on), and on it `signoff run signoff/jericho_pke4.toml` passed 29 checks, DRC (0 markers over 862 rules), LVS, IR drop and `rtl` among them, and failed only `record`, since `runs/signoff.csv` held no row of the derivative's figures for a run without `--record`, and `make own_checks_pke4` passed every own check and its negative tests (`runs/pke4.rst`). An earlier layout, built before the RTL patch and the fixes to the tree and eco stages, failed `grid`, `rtl`, `check_views` and `check_clock_wires`.
+Release 2.0 is not signed off yet, because `make signoff` of all three configurations from an empty build folder has not run on this version. The derivative's layout was built from synthesis to the GDS in one build folder by the scripts of bf78359 (to detailed routing) and 4132887 (eco stage on), and on it `signoff run signoff/jericho_pke4.toml` passed 29 checks, DRC (0 markers over 862 rules), LVS, IR drop and `rtl` among them, and failed only `record`, since `runs/signoff.csv` held no row of the derivative's figures for a run without `--record`. The same run with `--record` on that layout then ended SIGNOFF PASS and wrote the derivative's row to `runs/signoff.csv`, and `make own_checks_pke4` passed every own check and its negative tests (`runs/pke4.rst`). An earlier layout, built before the RTL patch and the fixes to the tree and eco stages, failed `grid`, `rtl`, `check_views` and `check_clock_wires`.
 
 `doc/pke4_place.png` and `doc/pke4_route.png` show its layout placed and routed, with the release's arrangement in the larger outline.
 
