@@ -36,6 +36,6 @@
   "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/config.mk", "sdc": ["constraints/jericho_pke_func.sdc"]},
-  "goal": {"figure": "mul2048_cycles_at_four_elements", "claimed": 4400},
+  "goal": {"figure": "mul2048_cycles_at_four_elements", "claimed": 4426.5},
   "lineage": {"kind": "own", "documents": ["Implementation Options for Finite Field Arithmetic for Elliptic Curve Cryptosystems"]}
 }

@@ -76,7 +76,7 @@
   },
   "goal": {
     "figure": "mul2048_cycles_at_four_elements",
-    "claimed": 4400
+    "claimed": 4426.5
   },
   "lineage": {
     "kind": "own",
