@@ -221,6 +221,8 @@ Addresses are byte addresses. The two low address bits are ignored.
      - 0
      - [13:0] multiply index
 
+Bits outside the fields read 0.
+
 STATUS bits have these meanings:
 
 .. list-table::
@@ -250,7 +252,9 @@ STATUS bits have these meanings:
 
 ``irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set. Each IRQ_STATUS bit is set by its event and cleared only by writing 1 to it or by a cfg reset.
 
-CYCLES and REPLAYS are held in the engine. A core reset clears them, and a cfg reset does not.
+DONE reaches STATUS and IRQ_STATUS within 2 core cycles of the acceptance of the last beat, and FAULT and ERROR are set no later than DONE. A core reset that clears the engine within one core cycle of that acceptance can lose DONE, and the job is then reported as aborted. ENGINE_RESET follows each edge of ``core_rst_n`` within 6 core cycles, and ABORTED follows ENGINE_RESET one cfg cycle later.
+
+CYCLES and REPLAYS are held in the engine. A core reset clears them, and a cfg reset does not. While a job runs, REPLAYS counts its replays from its START, and CYCLES keeps the previous job's count until the job's first result beat.
 
 Write responses
 ---------------
@@ -261,17 +265,20 @@ Write responses
    * - Write
      - Response
      - Effect
-   * - OPLEN of 0 or 5 to 7
+   * - OPLEN of any value outside 1 to 4
      - SLVERR
      - Register unchanged
-   * - EXPLEN of 0 or above 4096
+   * - EXPLEN of any value outside 1 to 4096
      - SLVERR
      - Register unchanged
    * - CTRL with START while BUSY
      - SLVERR
      - Ignored
-   * - CTRL with START while the engine is in reset
+   * - CTRL with START while ENGINE_RESET reads 1
      - SLVERR
+     - Ignored
+   * - CTRL without START
+     - OKAY
      - Ignored
    * - CTRL with START, engine idle
      - OKAY
@@ -310,9 +317,9 @@ Requests that meet
    * - Write address and write data together
      - Accepted together
    * - A second write while a response is pending
-     - Not accepted until the response has been taken
+     - Taken at the earliest in the cycle after the response has been taken
    * - A second read while read data is pending
-     - Not accepted until the read data has been taken
+     - Taken at the earliest in the cycle after the read data has been taken
    * - Read and write in the same cycle to different registers
      - Both proceed, order free
    * - INJECT written while an armed injection is pending
@@ -338,7 +345,7 @@ A job whose modulus is even runs for exactly as long as any other job of the sam
 
 A job that meets a second mismatch raises FAULT and returns zero beats. If the fault arises while the result is being streamed, every beat that has not yet been offered is zero, the total stays ``s/2`` beats, and FAULT is set in STATUS before the last beat is offered. You must therefore use no beat until STATUS shows DONE without FAULT or ERROR.
 
-While ``res_ready`` is low the engine holds the beat. A re-read of a result word after a failed read check delays that beat and does not change the order or count of beats.
+While ``res_ready`` is low the engine holds the beat. A re-read of a result word after a failed read check can delay that beat and does not change the order or count of beats. The first eight words are read before the first beat is due, so a re-read of one of them delays no beat.
 
 Cycle count
 -----------
@@ -372,13 +379,13 @@ INJECT flips one bit of one chosen read or sum, so that you can test the residue
      - STEP means
    * - 0
      - Product bank read of T at the head
-     - Limb step
+     - Limb step, where 2w and 2w + 1 both select the read of word w
    * - 1
      - Read of the multiplicand b
-     - Limb step
+     - Limb step, where 2w and 2w + 1 both select the read of word w
    * - 2
      - Read of the modulus n for the chain
-     - Limb step
+     - Limb step, where 2w and 2w + 1 both select the read of word w
    * - 3
      - Read of the multiplier limb a
      - Limb index within the pass
@@ -390,10 +397,10 @@ INJECT flips one bit of one chosen read or sum, so that you can test the residue
      - Limb step
    * - 6
      - Copy read of T
-     - Word
+     - Word, 0 to s/2 - 1
    * - 7
      - Copy read of N
-     - Word
+     - Word, 0 to s/2 - 1
    * - 8
      - Result region read before streaming
      - Word
@@ -404,10 +411,12 @@ INJECT flips one bit of one chosen read or sum, so that you can test the residue
      - Exponent read
      - Exponent word
    * - 11
-     - First copy of the final borrow, at the end of the last pass
+     - Load of the first borrow register, at the end of the last pass and in the borrow pass of a copy replay
      - Ignored
 
 For reads, BIT selects a bit of the 48-bit word as read from the macro. PASS selects the pass for streams 0 to 5, and INJECT_MUL selects the multiply for streams 0 to 7 and 11. Both are ignored for the other streams. Pass 0 starts from T = 0 and reads no product bank, so an injection on stream 0 at PASS 0 never fires and ARM stays set. Multiplies are numbered in the order that they run: 0 is MontMul(R², 1), 1 is MontMul(x, R²), ``2 + 2k`` and ``3 + 2k`` are the product and the square for exponent bit ``E - 1 - k``, and ``2E + 2`` is the final MontMul(R0, 1).
+
+Field values outside the ranges above select no specified event. Such an injection may never fire, may fire with no effect, or may cost replays as a real mismatch would, but it never makes a beat wrong.
 
 Locking the injection
 ~~~~~~~~~~~~~~~~~~~~~
@@ -433,12 +442,14 @@ Both reset pins are asynchronous and active low. Each is synchronised, for asser
      - Effect
    * - ``core_rst_n`` alone
      - 8 ``core_clk`` cycles
-     - The running job is aborted. ``op_ready`` and ``res_valid`` go low and beats of the aborted job are dropped. STATUS then shows BUSY 0 and ABORTED 1, IRQ_STATUS.ABORTED is set if a job was running, and ENGINE_RESET is 1 while the engine is in reset. LOCK keeps its value.
+     - The running job is aborted. ``op_ready`` and ``res_valid`` go low and beats of the aborted job are dropped. STATUS then shows BUSY 0. If a job was running, ABORTED is set in STATUS and IRQ_STATUS, and otherwise STATUS keeps the last job's bits. LOCK keeps its value.
    * - ``cfg_rst_n`` alone
      - 4 ``cfg_clk`` cycles
-     - The registers take their reset values, LOCK among them, and ``irq`` falls. A running job completes and streams its result, because the engine latched its parameters at START.
+     - The registers take their reset values, LOCK among them, and ``irq`` falls. A running job completes and streams its result, because the engine latched its parameters at START. STATUS shows BUSY while that job continues and DONE once it ends. A DONE, FAULT or ERROR event that occurs while the register file is in reset is lost. A job that ends then shows neither BUSY nor DONE.
    * - Both together
      - 4 ``cfg_clk`` cycles
      - Everything takes its reset value.
 
-No port accepts a transfer while the logic behind it is in reset. ``op_ready`` and ``res_valid`` are low while the engine is in reset, and every AXI ready and valid output is low while the register file is in reset. A reset takes effect two cycles of its own clock after the pin falls, and the block is ready for an access in the first cycle after that reset's synchroniser has released.
+No port accepts a transfer while the logic behind it is in reset. ``op_ready`` and ``res_valid`` are low while the engine is in reset, and every AXI ready and valid output is low while the register file is in reset. A reset takes effect two cycles of its own clock after the pin falls. The AXI readies rise at the third ``cfg_clk`` edge after ``cfg_rst_n`` rises.
+
+``cfg_rst_n`` is the ARESETn of the AXI4-Lite port (AMBA AXI protocol specification, section A3.1.2), and the interconnect must be reset with it. A request in flight when it falls gets no response.

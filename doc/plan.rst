@@ -104,7 +104,7 @@ Every count below is exact. The pipeline is shorter than some of these figures, 
    * - One replay before the first result beat
      - ``2 * I``
 
-The term ``s/2 + 12 * NUM_ELEMENTS + 40`` of a multiply covers the drain of the chain, the wait for the last checks and the copy of ``s/2 + 1`` words. The term ``s/2 + 64`` of a job covers the derivation of n0', the result region read before the first beat (``s/2`` reads) and the pipeline to ``res_valid``.
+The term ``s/2 + 12 * NUM_ELEMENTS + 40`` of a multiply covers the drain of the chain, the wait for the last checks and the copy of ``s/2`` words. The term ``s/2 + 64`` of a job covers the derivation of n0', the result region read before the first beat (``s/2`` reads) and the pipeline to ``res_valid``.
 
 .. list-table:: Multiply time for s = 128 (2048 bits)
    :header-rows: 1
@@ -322,7 +322,7 @@ A 256x48 macro is 596.48 x 118.78 um with all its pins on one long edge, and it 
 
 The operand macro stands upright so that no net has to cross it. Laid along the width at mid-height, it blocked Metal1 to Metal4 across a third of the core, and every net between the north-east and the south-east detoured round its west end or crossed it on Metal5 (``runs/floorplan.rst``).
 
-Macro halos are at least 20 um and channels at least 40 um. Signals route on Metal1 to Metal5, and over the macros only Metal5 is free. The power grid has Metal1 rails, Metal5 straps (sparse over logic, dense over the macros to strap their Metal4 supply pins) and TopMetal1 straps, with the block's supply pins on TopMetal1. Nothing is drawn on TopMetal2, which belongs to the top level. VDDARRAY is joined to VDD.
+Macro halos are at least 20 um and channels at least 40 um. Signals route on Metal1 to Metal5, and over the macros only Metal5 is free. The power grid has Metal1 rails and TopMetal1 straps, with the block's supply pins on TopMetal1. Because the rails run parallel to Metal5, they are joined directly to TopMetal1, and the logic has no Metal5 straps. Over the four macros in the strips, dense Metal5 straps cross their Metal4 supply pins and are joined to TopMetal1. The two turned macros, ``u_mem_exponent`` (R90) and ``u_mem_operand`` (MXR90), have no Metal5 grid. The TopMetal1 straps that cross them connect straight down to their Metal4 supply pins. Nothing is drawn on TopMetal2, which belongs to the top level. VDDARRAY is joined to VDD.
 
 Area budget
 -----------
