@@ -32,6 +32,7 @@ VIEW_LAYOUT ?= build/eco1
 include scripts/views.mk
 include scripts/elements.mk
 include eco/eco1/eco1.mk
+include eco/eco2/eco2.mk
 include pke4/pke4.mk
 
 # Constraints and taps on the placed design

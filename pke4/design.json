@@ -58,7 +58,9 @@
       "+test=faults",
       "+test=resets +seed=1",
       "+test=host",
-      "+test=lock"
+      "+test=lock",
+      "+test=restart",
+      "+test=reset_events"
     ]
   },
   "spec": "doc/plan.rst",

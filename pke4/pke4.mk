@@ -14,7 +14,7 @@ PKE4_CORE_HEIGHT_UM = 1096.20
 
 # Released RTL and testbench with ECO 1's patches, at four elements
 $(PKE4_SOURCES)/stamp: $(wildcard $(PROJECT_DIR)/rtl/*.sv) $(PROJECT_DIR)/tb/jericho_pke_tb.sv \
-  $(ECO1_DIR)/rtl.patch $(ECO1_DIR)/tb.patch $(PKE4_DIR)/sources.sh $(PKE4_DIR)/rtl.patch
+  $(ECO1_DIR)/rtl.patch $(ECO1_DIR)/tb.patch $(ECO2_DIR)/rtl.patch $(ECO2_DIR)/tb.patch $(PKE4_DIR)/sources.sh $(PKE4_DIR)/rtl.patch
 	cd $(PROJECT_DIR) && pke4/sources.sh $(PKE4_SOURCES)
 	touch $@
 
@@ -39,7 +39,7 @@ pke4_synth: $(PKE4_BUILD)/synth.v
 
 # Its inputs are those that write the sources, so that their checksums stand
 # for the generated copy.
-$(PKE4_BUILD)/synth.v: $(wildcard $(PROJECT_DIR)/rtl/*.sv) $(ECO1_DIR)/rtl.patch $(PKE4_DIR)/sources.sh $(PKE4_DIR)/rtl.patch $(FLOW_DIR)/config.mk \
+$(PKE4_BUILD)/synth.v: $(wildcard $(PROJECT_DIR)/rtl/*.sv) $(ECO1_DIR)/rtl.patch $(ECO2_DIR)/rtl.patch $(PKE4_DIR)/sources.sh $(PKE4_DIR)/rtl.patch $(FLOW_DIR)/config.mk \
   $(PROJECT_DIR)/constraints/jericho_pke_func.sdc | $(PKE4_SOURCES)/stamp
 	@mkdir -p $(PKE4_BUILD)/logs
 	$(call content_stage,pke4_synth,rm -rf $(PKE4_ORFS) \
@@ -72,8 +72,8 @@ pke4_gds: $(PKE4_BUILD)/final.gds
 $(PKE4_BUILD)/floorplan.odb: $(PKE4_BUILD)/synth.v $(STAGE_COMMON) $(PKE4_DIR)/floorplan.tcl
 	$(call pke4_stage,floorplan,pke4/floorplan.tcl)
 
-$(PKE4_BUILD)/pdn.odb: $(PKE4_BUILD)/floorplan.odb $(STAGE_COMMON) $(FLOW_DIR)/pdn.tcl
-	$(call pke4_stage,pdn,flow/pdn.tcl)
+$(PKE4_BUILD)/pdn.odb: $(PKE4_BUILD)/floorplan.odb $(STAGE_COMMON) $(ECO2_DIR)/pdn.tcl
+	$(call pke4_stage,pdn,eco/eco2/pdn.tcl)
 
 $(PKE4_BUILD)/place.odb: $(PKE4_BUILD)/pdn.odb $(STAGE_COMMON) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_chains.tcl
 	$(call pke4_stage,place,flow/place.tcl)

@@ -16,6 +16,11 @@ echo "pke4 sources: applying eco/eco1/rtl.patch and eco/eco1/tb.patch in $folder
 (cd $folder && patch -p1 --no-backup-if-mismatch --forward --quiet < $project/eco/eco1/rtl.patch)
 (cd $folder && patch -p1 --no-backup-if-mismatch --forward --quiet < $project/eco/eco1/tb.patch)
 
+# Apply the defect mends and their tests
+echo "pke4 sources: applying eco/eco2/rtl.patch and eco/eco2/tb.patch in $folder"
+(cd $folder && patch -p1 --no-backup-if-mismatch --forward --quiet < $project/eco/eco2/rtl.patch)
+(cd $folder && patch -p1 --no-backup-if-mismatch --forward --quiet < $project/eco/eco2/tb.patch)
+
 # Set four elements as the top's default
 # The bench reads the count from CONFIG and never overrides the parameter,
 # so the default itself is changed. An edit that changes nothing stops here.
