@@ -27,8 +27,8 @@ include flow/Makefile.flow
 include model/model.mk
 include scripts/gatesim.mk
 include scripts/reports.mk
-# make views delivers release 1.1
-VIEW_LAYOUT ?= build/eco1
+# make views delivers release 1.2
+VIEW_LAYOUT ?= build/eco2
 include scripts/views.mk
 include scripts/elements.mk
 include eco/eco1/eco1.mk
@@ -40,27 +40,30 @@ early: $(FLOW_BUILD)/place.odb
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/place.odb --out build/signoff/early
 
 # Full sign-off from the sources to the GDS
-# Release 1.0 and the derivative are built side by side, and ECO 1 is made
-# on release 1.0's final database. The rebuilt releases must match their
-# committed checksums. The project's own checks run on all three layouts,
+# Release 1.2 and the derivative, both with the defect mends, are built side
+# by side from their sources. The project's own checks run on both layouts,
 # and all of them run whatever one of them finds. signoff then runs every
-# check of the three configurations in both modes, side by side.
+# check of the two configurations in both modes, side by side.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
+# Releases 1.0 and 1.1 and their checksums are made by make signoff at the
+# commit that README names.
 OWN_CHECKS = scan_shift four_state report_carry_loop report_clock_trees report_utilization check_top_metal check_views \
-  scan_shift_negative four_state_negative reports_negative check_views_negative
+  check_macro_grid scan_shift_negative four_state_negative reports_negative check_views_negative check_macro_grid_negative
 OWN_LOGS ?= build/flow/logs
 
 # The layout that each own check reads
 RELEASE_CHECK_VARS = VIEW_LAYOUT=build/flow VIEW_BUILD=build/views_1.0
 ECO1_CHECK_VARS = GATE_NETLIST=build/eco1/final.v GATESIM_BUILD=build/eco1/gatesim REPORT_DATABASE=build/eco1/final.odb \
-  REPORT_GDS=build/eco1/final.gds REPORT_BUILD=build/eco1/reports VIEW_LAYOUT=build/eco1 VIEW_BUILD=build/views OWN_LOGS=build/eco1/logs
+  REPORT_GDS=build/eco1/final.gds REPORT_BUILD=build/eco1/reports VIEW_LAYOUT=build/eco1 VIEW_BUILD=build/views_1.1 OWN_LOGS=build/eco1/logs
+ECO2_CHECK_VARS = GATE_NETLIST=build/eco2/final.v GATESIM_BUILD=build/eco2/gatesim REPORT_DATABASE=build/eco2/final.odb \
+  REPORT_GDS=build/eco2/final.gds REPORT_BUILD=build/eco2/reports VIEW_LAYOUT=build/eco2 VIEW_BUILD=build/views OWN_LOGS=build/eco2/logs/own
 PKE4_CHECK_VARS = GATE_NETLIST=build/pke4/final.v GATESIM_BUILD=build/pke4/gatesim REPORT_DATABASE=build/pke4/final.odb \
   REPORT_GDS=build/pke4/final.gds REPORT_BUILD=build/pke4/reports VIEW_LAYOUT=build/pke4 VIEW_BUILD=build/views_pke4 \
   OWN_LOGS=build/pke4/logs/own VIEW_SPARES=build/pke4/checks/spares.txt CORE_WIDTH_UM=$(PKE4_CORE_WIDTH_UM) CORE_HEIGHT_UM=$(PKE4_CORE_HEIGHT_UM)
 PKE4_OWN_CHECKS = $(OWN_CHECKS) pke4_check_trunk_registers pke4_check_trunk_rule pke4_check_spares pke4_check_clock_wires \
   pke4_checks_negative
 
-.PHONY: own_checks own_checks_1.0 own_checks_eco1 own_checks_pke4 views_1.0 views_pke4 layouts release_checksums
+.PHONY: own_checks own_checks_1.0 own_checks_eco1 own_checks_eco2 own_checks_pke4 views_1.0 views_1.1 views_pke4 layouts release_checksums
 own_checks:
 	@mkdir -p $(OWN_LOGS)
 	@failed=""; \
@@ -80,47 +83,45 @@ own_checks_1.0: $(FLOW_BUILD)/final.gds
 own_checks_eco1: $(ECO1_BUILD)/final.gds
 	$(MAKE) --no-print-directory own_checks CHECK_VARS="$(ECO1_CHECK_VARS)" $(ECO1_CHECK_VARS)
 
+own_checks_eco2: $(ECO2_BUILD)/final.gds
+	$(MAKE) --no-print-directory own_checks CHECK_VARS="$(ECO2_CHECK_VARS)" $(ECO2_CHECK_VARS)
+
 own_checks_pke4: $(PKE4_BUILD)/final.gds
 	$(MAKE) --no-print-directory own_checks OWN_CHECKS="$(PKE4_OWN_CHECKS)" CHECK_VARS="$(PKE4_CHECK_VARS)" $(PKE4_CHECK_VARS)
 
-# Hand-off views of release 1.0, in build/views_1.0
-# make views gives those of release 1.1, the ECO's layout, in build/views.
+# Hand-off views of releases 1.0 and 1.1, in build/views_1.0 and build/views_1.1
+# make views gives those of release 1.2 in build/views.
 views_1.0: $(FLOW_BUILD)/final.gds
 	$(MAKE) --no-print-directory views $(RELEASE_CHECK_VARS)
+
+views_1.1: $(ECO1_BUILD)/final.gds
+	$(MAKE) --no-print-directory views $(ECO1_CHECK_VARS)
 
 # Hand-off views of the derivative, with its spare cells, in build/views_pke4
 views_pke4: $(PKE4_BUILD)/final.gds
 	$(MAKE) --no-print-directory views $(PKE4_CHECK_VARS)
 
-# Build the three layouts, the two chains side by side
+# Build the two layouts side by side
 layouts:
-	$(MAKE) --no-print-directory -j 3 $(FLOW_BUILD)/final.gds $(PKE4_BUILD)/final.gds eco1_sources pke4_sources
-	$(MAKE) --no-print-directory $(ECO1_BUILD)/synth.v $(ECO1_BUILD)/final.gds
+	$(MAKE) --no-print-directory -j 2 $(ECO2_BUILD)/final.gds $(PKE4_BUILD)/final.gds
 
-# The rebuilt releases must equal their committed checksums
+# Rebuilt releases 1.0 and 1.1 must equal their committed checksums
 release_checksums: $(FLOW_BUILD)/final.gds $(ECO1_BUILD)/final.gds
 	scripts/release_checksums.sh check
 
 SIGNOFF_FLAGS ?=
 signoff: layouts
 	@status=0; \
-	scripts/release_checksums.sh check || status=1; \
-	$(MAKE) --no-print-directory own_checks_1.0 > build/own_checks_1.0.log 2>&1 & release_checks=$$!; \
-	$(MAKE) --no-print-directory own_checks_eco1 > build/own_checks_eco1.log 2>&1 & eco_checks=$$!; \
+	$(MAKE) --no-print-directory own_checks_eco2 > build/own_checks_eco2.log 2>&1 & eco_checks=$$!; \
 	$(MAKE) --no-print-directory own_checks_pke4 > build/own_checks_pke4.log 2>&1 & pke4_checks=$$!; \
-	wait $$release_checks || status=1; \
-	cat build/own_checks_1.0.log; \
 	wait $$eco_checks || status=1; \
-	cat build/own_checks_eco1.log; \
+	cat build/own_checks_eco2.log; \
 	wait $$pke4_checks || status=1; \
 	cat build/own_checks_pke4.log; \
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/jericho_pke > build/signoff_jericho_pke.log 2>&1 & release=$$!; \
-	signoff run $(ECO1_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/jericho_pke_eco1 > build/signoff_jericho_pke_eco1.log 2>&1 & eco=$$!; \
+	signoff run $(ECO2_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/jericho_pke_eco2 > build/signoff_jericho_pke_eco2.log 2>&1 & eco=$$!; \
 	signoff run $(PKE4_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/jericho_pke4 > build/signoff_jericho_pke4.log 2>&1 & pke4=$$!; \
-	wait $$release || status=1; \
-	cat build/signoff_jericho_pke.log; \
 	wait $$eco || status=1; \
-	cat build/signoff_jericho_pke_eco1.log; \
+	cat build/signoff_jericho_pke_eco2.log; \
 	wait $$pke4 || status=1; \
 	cat build/signoff_jericho_pke4.log; \
 	exit $$status

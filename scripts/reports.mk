@@ -90,3 +90,26 @@ reports_negative:
 	$(call expect_failure,missing_gds,REPORT_GDS=$(REPORT_SPOILED)/missing.gds $(REPORT_PYTHON) scripts/check_top_metal.py,cannot read)
 	@if [ -s $(REPORT_SPOILED)/missed ]; then echo "reports_negative: FAIL, accepted: $$(cat $(REPORT_SPOILED)/missed)"; exit 1; fi
 	@echo "reports_negative: every spoiled input was rejected"
+
+# Metal5 grid over every macro
+# GRID_DATABASE names another database, such as a placed one in CI.
+GRID_DATABASE ?= $(REPORT_DATABASE)
+GRID_SPOILED = $(abspath $(REPORT_BUILD))/grid_negative
+.PHONY: check_macro_grid check_macro_grid_negative
+
+check_macro_grid:
+	CHECK_DATABASE=$(GRID_DATABASE) $(REPORT_OPENROAD) scripts/check_macro_grid.tcl
+
+# The check must reject a grid with one Via4 array removed and a database
+# that it cannot read
+check_macro_grid_negative:
+	rm -rf $(GRID_SPOILED)
+	mkdir -p $(GRID_SPOILED)
+	SPOIL_DATABASE=$(GRID_DATABASE) SPOIL_FOLDER=$(GRID_SPOILED) $(REPORT_OPENROAD) scripts/spoil_macro_grid.tcl
+	@for case in via4 missing; do \
+	  if CHECK_DATABASE=$(GRID_SPOILED)/$$case.odb $(REPORT_OPENROAD) scripts/check_macro_grid.tcl > $(GRID_SPOILED)/$$case.log 2>&1; then \
+	    cat $(GRID_SPOILED)/$$case.log; echo "check_macro_grid accepted the $$case copy"; exit 1; \
+	  else \
+	    echo "check_macro_grid rejected the $$case copy, as it must: $$(grep -m1 -E 'FAIL|cannot read' $(GRID_SPOILED)/$$case.log)"; \
+	  fi; \
+	done
