@@ -252,7 +252,7 @@ STATUS bits have these meanings:
 
 ``irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set. Each IRQ_STATUS bit is set by its event and cleared only by writing 1 to it or by a cfg reset.
 
-DONE reaches STATUS and IRQ_STATUS within 2 core cycles of the acceptance of the last beat, and FAULT and ERROR are set no later than DONE. A core reset that clears the engine within one core cycle of that acceptance can lose DONE, and the job is then reported as aborted. ENGINE_RESET follows each edge of ``core_rst_n`` within 6 core cycles, and ABORTED follows ENGINE_RESET one cfg cycle later.
+DONE reaches STATUS and IRQ_STATUS within 2 core cycles of the acceptance of the last beat, and FAULT and ERROR are set no later than DONE. A job whose last beat is accepted before the edge at which a core reset clears the engine reports DONE, not ABORTED. ENGINE_RESET follows each edge of ``core_rst_n`` within 6 core cycles, and ABORTED follows ENGINE_RESET one cfg cycle later.
 
 CYCLES and REPLAYS are held in the engine. A core reset clears them, and a cfg reset does not. While a job runs, REPLAYS counts its replays from its START, and CYCLES keeps the previous job's count until the job's first result beat.
 

@@ -322,7 +322,7 @@ A 256x48 macro is 596.48 x 118.78 um with all its pins on one long edge, and it 
 
 The operand macro stands upright so that no net has to cross it. Laid along the width at mid-height, it blocked Metal1 to Metal4 across a third of the core, and every net between the north-east and the south-east detoured round its west end or crossed it on Metal5 (``runs/floorplan.rst``).
 
-Macro halos are at least 20 um and channels at least 40 um. Signals route on Metal1 to Metal5, and over the macros only Metal5 is free. The power grid has Metal1 rails and TopMetal1 straps, with the block's supply pins on TopMetal1. Because the rails run parallel to Metal5, they are joined directly to TopMetal1, and the logic has no Metal5 straps. Over the four macros in the strips, dense Metal5 straps cross their Metal4 supply pins and are joined to TopMetal1. The two turned macros, ``u_mem_exponent`` (R90) and ``u_mem_operand`` (MXR90), have no Metal5 grid. The TopMetal1 straps that cross them connect straight down to their Metal4 supply pins. Nothing is drawn on TopMetal2, which belongs to the top level. VDDARRAY is joined to VDD.
+Macro halos are at least 20 um and channels at least 40 um. Signals route on Metal1 to Metal5, and over the macros only Metal5 is free. The power grid has Metal1 rails and TopMetal1 straps, with the block's supply pins on TopMetal1. Because the rails run parallel to Metal5, they are joined directly to TopMetal1, and the logic has no Metal5 straps. Every macro has a Metal5 grid joined to TopMetal1. Over the four macros in the strips, dense Metal5 straps cross their upright Metal4 supply pins. On the two turned macros, ``u_mem_exponent`` (R90) and ``u_mem_operand`` (MXR90), the Metal4 supply pins run across, as Metal5 does, so each pin column carries a 2 um Metal5 strap of its own, joined to it by Via4 along its length and to the TopMetal1 straps that cross it. Nothing is drawn on TopMetal2, which belongs to the top level. VDDARRAY is joined to VDD.
 
 Area budget
 -----------

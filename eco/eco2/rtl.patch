@@ -112,7 +112,7 @@
        phase <= PHASE_MODULUS;
        beat_index <= '0;
      end else if (accept) begin
-@@ -95,12 +97,17 @@ module pke_operand_in (
+@@ -95,12 +97,24 @@ module pke_operand_in (
        loading <= ~final_beat;
  
        // Leave a free cycle after each exponent beat for its second word
@@ -127,7 +127,14 @@
 +  // Gate ready with the synchronised reset
 +  // The register clears one edge after that reset falls, and a beat taken at that edge would be lost. In test
 +  // mode the pin bypasses the synchroniser, so the gate is held open and the port stays a register output.
-+  assign op_ready = op_ready_register & (reset_n | test_mode);
++  // test_mode is registered first, so that no path runs from the input pin to an output.
++  logic test_mode_held;
++
++  always_ff @(posedge clk) begin
++    test_mode_held <= test_mode;
++  end
++
++  assign op_ready = op_ready_register & (reset_n | test_mode_held);
 +
    // Register the accepted beat
    always_ff @(posedge clk) begin
@@ -154,16 +161,22 @@
    logic        job_running;
    logic [3:0]  job_status;
    logic [3:0]  irq_status;
-@@ -82,6 +88,18 @@ module pke_regs #(
+@@ -82,6 +88,24 @@ module pke_regs #(
    logic [12:0] explen;
    logic        inject_lock;
  
 +  // Gate every handshake output and irq with the synchronised reset
 +  // The registers clear one edge after that reset falls, and a transfer taken at that edge would be lost. In
 +  // test mode the pin bypasses the synchroniser, so the gate is held open and each port stays a register output.
++  // test_mode is registered first, so that no path runs from the input pin to an output.
++  logic test_mode_held;
 +  logic port_enable;
 +
-+  assign port_enable = reset_n | test_mode;
++  always_ff @(posedge clk) begin
++    test_mode_held <= test_mode;
++  end
++
++  assign port_enable = reset_n | test_mode_held;
 +  assign s_axi_awready = write_address_ready & port_enable;
 +  assign s_axi_wready = write_data_ready & port_enable;
 +  assign s_axi_bvalid = response_valid & port_enable;
@@ -173,7 +186,7 @@
    // Detect handshakes
    logic write_address_fire;
    logic write_data_fire;
-@@ -151,13 +169,13 @@ module pke_regs #(
+@@ -151,13 +175,13 @@ module pke_regs #(
      if (!reset_n) begin
        write_address_held <= 1'b0;
        write_data_held <= 1'b0;
@@ -191,7 +204,7 @@
      end
    end
  
-@@ -177,11 +195,11 @@ module pke_regs #(
+@@ -177,11 +201,11 @@ module pke_regs #(
    always_ff @(posedge clk) begin
      if (!reset_n) begin
        start_request <= 1'b0;
@@ -205,7 +218,7 @@
        if (start_accepted) begin
          s_axi_bresp <= RESP_OKAY;
        end else if (start_dropped || start_refused) begin
-@@ -273,7 +291,7 @@ module pke_regs #(
+@@ -273,7 +297,7 @@ module pke_regs #(
      end
    end
  
@@ -214,7 +227,7 @@
  
    // Lock the injection until the next cfg reset
    always_ff @(posedge clk) begin
-@@ -347,11 +365,11 @@ module pke_regs #(
+@@ -347,11 +371,11 @@ module pke_regs #(
  
    always_ff @(posedge clk) begin
      if (!reset_n) begin
@@ -289,14 +302,21 @@
        end
        if (accept) begin
          beats_accepted <= beats_accepted + 8'd1;
-@@ -251,6 +255,11 @@ module pke_result_out #(
+@@ -251,6 +255,18 @@ module pke_result_out #(
      end
    end
  
 +  // Gate valid with the synchronised reset
 +  // The register clears one edge after that reset falls, and a beat taken at that edge would be lost. In test
 +  // mode the pin bypasses the synchroniser, so the gate is held open and the port stays a register output.
-+  assign res_valid = res_valid_register & (reset_n | test_mode);
++  // test_mode is registered first, so that no path runs from the input pin to an output.
++  logic test_mode_held;
++
++  always_ff @(posedge clk) begin
++    test_mode_held <= test_mode;
++  end
++
++  assign res_valid = res_valid_register & (reset_n | test_mode_held);
 +
    always_ff @(posedge clk) begin
      if (load_beat) begin
