@@ -1,22 +1,92 @@
 --- a/rtl/jericho_pke.sv
 +++ b/rtl/jericho_pke.sv
-@@ -325,6 +325,7 @@ module jericho_pke #(
+@@ -44,6 +44,12 @@ module jericho_pke #(
+   localparam int ELEMENT_LATENCY = 5;
+ 
+   // Resets
++  logic core_reset_synchronised;
++  logic cfg_reset_synchronised;
++  logic core_test_mode_held;
++  logic cfg_test_mode_held;
++  logic core_port_enable;
++  logic cfg_port_enable;
+   logic core_reset_n;
+   logic cfg_reset_n;
+   logic engine_out_of_reset;
+@@ -286,32 +292,52 @@ module jericho_pke #(
+     .clk(core_clk),
+     .test_mode(test_mode),
+     .level_in(core_rst_n),
+-    .level_out(core_reset_n)
++    .level_out(core_reset_n),
++    .level_synchronised(core_reset_synchronised)
+   );
+ 
+   pke_reset_sync u_cfg_reset_sync (
+     .clk(cfg_clk),
+     .test_mode(test_mode),
+     .level_in(cfg_rst_n),
+-    .level_out(cfg_reset_n)
++    .level_out(cfg_reset_n),
++    .level_synchronised(cfg_reset_synchronised)
+   );
+ 
+   pke_reset_sync u_engine_reset_sync (
+     .clk(cfg_clk),
+     .test_mode(test_mode),
+     .level_in(core_reset_n),
+-    .level_out(engine_out_of_reset)
++    .level_out(engine_out_of_reset),
++    .level_synchronised()
+   );
+ 
+   pke_reset_sync u_config_reset_sync (
+     .clk(core_clk),
+     .test_mode(test_mode),
+     .level_in(cfg_reset_n),
+-    .level_out(config_reset_n)
++    .level_out(config_reset_n),
++    .level_synchronised()
+   );
+ 
+   assign engine_in_reset = ~engine_out_of_reset;
+ 
++  // Open the port handshakes only outside reset
++  // Each handshake output and irq is gated with its synchroniser's second stage, so that it is low in the first
++  // cycle of a reset and no transfer is taken at the edge that clears the logic behind it. In test mode the
++  // pin bypasses the synchroniser and the gate is held open. test_mode is registered first, so that no
++  // path runs from an input pin to an output.
++  always_ff @(posedge core_clk) begin
++    core_test_mode_held <= test_mode;
++  end
++
++  always_ff @(posedge cfg_clk) begin
++    cfg_test_mode_held <= test_mode;
++  end
++
++  assign core_port_enable = core_reset_synchronised | core_test_mode_held;
++  assign cfg_port_enable = cfg_reset_synchronised | cfg_test_mode_held;
++
+   // Enable the assertions once a reset has reached the registers
+   // The pin joins the synchronised reset, because the synchroniser holds an unknown level until
+   // the pin has passed through both stages. Only the assertions read these signals.
+@@ -325,6 +351,7 @@ module jericho_pke #(
      .clk(cfg_clk),
      .reset_n(cfg_reset_n),
      .check_enable(cfg_check_enable),
-+    .test_mode(test_mode),
++    .port_enable(cfg_port_enable),
      .s_axi_awaddr(s_axi_awaddr),
      .s_axi_awvalid(s_axi_awvalid),
      .s_axi_awready(s_axi_awready),
-@@ -458,6 +459,7 @@ module jericho_pke #(
+@@ -458,6 +485,7 @@ module jericho_pke #(
      .clk(core_clk),
      .reset_n(core_reset_n),
      .check_enable(core_check_enable),
-+    .test_mode(test_mode),
++    .port_enable(core_port_enable),
      .op_data(op_data),
      .op_valid(op_valid),
      .op_ready(op_ready),
-@@ -488,6 +490,7 @@ module jericho_pke #(
+@@ -488,6 +516,7 @@ module jericho_pke #(
      .clk(core_clk),
      .reset_n(core_reset_n),
      .limb_count(limb_count),
@@ -24,7 +94,7 @@
      .pass_issue(pass_issue),
      .pass_index(pass_index),
      .pass_tag(pass_tag),
-@@ -632,6 +635,7 @@ module jericho_pke #(
+@@ -632,6 +661,7 @@ module jericho_pke #(
      .live_tags(live_tags),
      .writable_tags(writable_tags),
      .fault_seen(fault_seen),
@@ -32,11 +102,11 @@
      .product_a_read(tail_product_a_read),
      .product_a_write(tail_product_a_write),
      .product_a_address(tail_product_a_address),
-@@ -666,6 +670,7 @@ module jericho_pke #(
+@@ -666,6 +696,7 @@ module jericho_pke #(
      .clk(core_clk),
      .reset_n(core_reset_n),
      .check_enable(core_check_enable),
-+    .test_mode(test_mode),
++    .port_enable(core_port_enable),
      .limb_count(limb_count),
      .job_start(load_start),
      .preread_start(preread_start),
@@ -85,7 +155,7 @@
    input  logic        clk,
    input  logic        reset_n,
    input  logic        check_enable,
-+  input  logic        test_mode,
++  input  logic        port_enable,
  
    input  logic [31:0] op_data,
    input  logic        op_valid,
@@ -112,7 +182,7 @@
        phase <= PHASE_MODULUS;
        beat_index <= '0;
      end else if (accept) begin
-@@ -95,12 +97,24 @@ module pke_operand_in (
+@@ -95,12 +97,15 @@ module pke_operand_in (
        loading <= ~final_beat;
  
        // Leave a free cycle after each exponent beat for its second word
@@ -124,17 +194,8 @@
      end
    end
  
-+  // Gate ready with the synchronised reset
-+  // The register clears one edge after that reset falls, and a beat taken at that edge would be lost. In test
-+  // mode the pin bypasses the synchroniser, so the gate is held open and the port stays a register output.
-+  // test_mode is registered first, so that no path runs from the input pin to an output.
-+  logic test_mode_held;
-+
-+  always_ff @(posedge clk) begin
-+    test_mode_held <= test_mode;
-+  end
-+
-+  assign op_ready = op_ready_register & (reset_n | test_mode_held);
++  // Close ready while the reset's synchroniser is low
++  assign op_ready = op_ready_register & port_enable;
 +
    // Register the accepted beat
    always_ff @(posedge clk) begin
@@ -145,7 +206,7 @@
    input  logic        clk,
    input  logic        reset_n,
    input  logic        check_enable,
-+  input  logic        test_mode,
++  input  logic        port_enable,
  
    input  logic [7:0]  s_axi_awaddr,
    input  logic        s_axi_awvalid,
@@ -161,22 +222,11 @@
    logic        job_running;
    logic [3:0]  job_status;
    logic [3:0]  irq_status;
-@@ -82,6 +88,24 @@ module pke_regs #(
+@@ -82,6 +88,13 @@ module pke_regs #(
    logic [12:0] explen;
    logic        inject_lock;
  
-+  // Gate every handshake output and irq with the synchronised reset
-+  // The registers clear one edge after that reset falls, and a transfer taken at that edge would be lost. In
-+  // test mode the pin bypasses the synchroniser, so the gate is held open and each port stays a register output.
-+  // test_mode is registered first, so that no path runs from the input pin to an output.
-+  logic test_mode_held;
-+  logic port_enable;
-+
-+  always_ff @(posedge clk) begin
-+    test_mode_held <= test_mode;
-+  end
-+
-+  assign port_enable = reset_n | test_mode_held;
++  // Close every handshake output and irq while the reset's synchroniser is low
 +  assign s_axi_awready = write_address_ready & port_enable;
 +  assign s_axi_wready = write_data_ready & port_enable;
 +  assign s_axi_bvalid = response_valid & port_enable;
@@ -186,7 +236,7 @@
    // Detect handshakes
    logic write_address_fire;
    logic write_data_fire;
-@@ -151,13 +175,13 @@ module pke_regs #(
+@@ -151,13 +164,13 @@ module pke_regs #(
      if (!reset_n) begin
        write_address_held <= 1'b0;
        write_data_held <= 1'b0;
@@ -204,7 +254,7 @@
      end
    end
  
-@@ -177,11 +201,11 @@ module pke_regs #(
+@@ -177,11 +190,11 @@ module pke_regs #(
    always_ff @(posedge clk) begin
      if (!reset_n) begin
        start_request <= 1'b0;
@@ -218,7 +268,7 @@
        if (start_accepted) begin
          s_axi_bresp <= RESP_OKAY;
        end else if (start_dropped || start_refused) begin
-@@ -273,7 +297,7 @@ module pke_regs #(
+@@ -273,7 +286,7 @@ module pke_regs #(
      end
    end
  
@@ -227,7 +277,7 @@
  
    // Lock the injection until the next cfg reset
    always_ff @(posedge clk) begin
-@@ -347,11 +371,11 @@ module pke_regs #(
+@@ -347,11 +360,11 @@ module pke_regs #(
  
    always_ff @(posedge clk) begin
      if (!reset_n) begin
@@ -243,13 +293,32 @@
      end
    end
  
+--- a/rtl/pke_reset_sync.sv
++++ b/rtl/pke_reset_sync.sv
+@@ -4,7 +4,8 @@ module pke_reset_sync (
+   input  logic clk,
+   input  logic test_mode,
+   input  logic level_in,
+-  output logic level_out
++  output logic level_out,
++  output logic level_synchronised
+ );
+ 
+   logic first_stage;
+@@ -18,5 +19,6 @@ module pke_reset_sync (
+ 
+   // Bypass in test mode so that scan controls the reset directly
+   assign level_out = test_mode ? level_in : second_stage;
++  assign level_synchronised = second_stage;
+ 
+ endmodule
 --- a/rtl/pke_result_out.sv
 +++ b/rtl/pke_result_out.sv
 @@ -6,6 +6,7 @@ module pke_result_out #(
    input  logic                 clk,
    input  logic                 reset_n,
    input  logic                 check_enable,
-+  input  logic                 test_mode,
++  input  logic                 port_enable,
  
    input  logic [8:0]           limb_count,
  
@@ -302,21 +371,12 @@
        end
        if (accept) begin
          beats_accepted <= beats_accepted + 8'd1;
-@@ -251,6 +255,18 @@ module pke_result_out #(
+@@ -251,6 +255,9 @@ module pke_result_out #(
      end
    end
  
-+  // Gate valid with the synchronised reset
-+  // The register clears one edge after that reset falls, and a beat taken at that edge would be lost. In test
-+  // mode the pin bypasses the synchroniser, so the gate is held open and the port stays a register output.
-+  // test_mode is registered first, so that no path runs from the input pin to an output.
-+  logic test_mode_held;
-+
-+  always_ff @(posedge clk) begin
-+    test_mode_held <= test_mode;
-+  end
-+
-+  assign res_valid = res_valid_register & (reset_n | test_mode_held);
++  // Close valid while the reset's synchroniser is low
++  assign res_valid = res_valid_register & port_enable;
 +
    always_ff @(posedge clk) begin
      if (load_beat) begin
