@@ -40,15 +40,17 @@ early: $(FLOW_BUILD)/place.odb
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/place.odb --out build/signoff/early
 
 # Full sign-off from the sources to the GDS
-# Release 1.2 and the derivative, both with the defect mends, are built side
-# by side from their sources. The project's own checks run on both layouts,
-# and all of them run whatever one of them finds. signoff then runs every
-# check of the two configurations in both modes, side by side.
-# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
-# Releases 1.0 and 1.1 and their checksums are made by make signoff at the
-# commit that README names.
+# Release 1.0, release 1.2 and the derivative are built side by side, and
+# ECO 1 is made on release 1.0's final database, so that releases 1.0 and
+# 1.1 are rebuilt and compared with their committed checksums. Releases 1.2
+# and the derivative carry the defect mends. The project's own checks run
+# on all four layouts, and all of them run whatever one of them finds.
+# signoff then runs every check of the four configurations in both modes,
+# side by side. SIGNOFF_FLAGS=--record writes the runs' figures to
+# runs/signoff.csv.
 OWN_CHECKS = scan_shift four_state report_carry_loop report_clock_trees report_utilization check_top_metal check_views \
-  check_macro_grid scan_shift_negative four_state_negative reports_negative check_views_negative check_macro_grid_negative
+  scan_shift_negative four_state_negative reports_negative check_views_negative
+MENDED_OWN_CHECKS = $(OWN_CHECKS) check_macro_grid check_macro_grid_negative
 OWN_LOGS ?= build/flow/logs
 
 # The layout that each own check reads
@@ -59,8 +61,8 @@ ECO2_CHECK_VARS = GATE_NETLIST=build/eco2/final.v GATESIM_BUILD=build/eco2/gates
   REPORT_GDS=build/eco2/final.gds REPORT_BUILD=build/eco2/reports VIEW_LAYOUT=build/eco2 VIEW_BUILD=build/views OWN_LOGS=build/eco2/logs/own
 PKE4_CHECK_VARS = GATE_NETLIST=build/pke4/final.v GATESIM_BUILD=build/pke4/gatesim REPORT_DATABASE=build/pke4/final.odb \
   REPORT_GDS=build/pke4/final.gds REPORT_BUILD=build/pke4/reports VIEW_LAYOUT=build/pke4 VIEW_BUILD=build/views_pke4 \
-  OWN_LOGS=build/pke4/logs/own VIEW_SPARES=build/pke4/checks/spares.txt CORE_WIDTH_UM=$(PKE4_CORE_WIDTH_UM) CORE_HEIGHT_UM=$(PKE4_CORE_HEIGHT_UM)
-PKE4_OWN_CHECKS = $(OWN_CHECKS) pke4_check_trunk_registers pke4_check_trunk_rule pke4_check_spares pke4_check_clock_wires \
+  OWN_LOGS=build/pke4/logs/own VIEW_SPARES=$(PKE4_BUILD)/checks/spares.txt CORE_WIDTH_UM=$(PKE4_CORE_WIDTH_UM) CORE_HEIGHT_UM=$(PKE4_CORE_HEIGHT_UM)
+PKE4_OWN_CHECKS = $(MENDED_OWN_CHECKS) pke4_check_trunk_registers pke4_check_trunk_rule pke4_check_spares pke4_check_clock_wires \
   pke4_checks_negative
 
 .PHONY: own_checks own_checks_1.0 own_checks_eco1 own_checks_eco2 own_checks_pke4 views_1.0 views_1.1 views_pke4 layouts release_checksums
@@ -84,7 +86,7 @@ own_checks_eco1: $(ECO1_BUILD)/final.gds
 	$(MAKE) --no-print-directory own_checks CHECK_VARS="$(ECO1_CHECK_VARS)" $(ECO1_CHECK_VARS)
 
 own_checks_eco2: $(ECO2_BUILD)/final.gds
-	$(MAKE) --no-print-directory own_checks CHECK_VARS="$(ECO2_CHECK_VARS)" $(ECO2_CHECK_VARS)
+	$(MAKE) --no-print-directory own_checks OWN_CHECKS="$(MENDED_OWN_CHECKS)" CHECK_VARS="$(ECO2_CHECK_VARS)" $(ECO2_CHECK_VARS)
 
 own_checks_pke4: $(PKE4_BUILD)/final.gds
 	$(MAKE) --no-print-directory own_checks OWN_CHECKS="$(PKE4_OWN_CHECKS)" CHECK_VARS="$(PKE4_CHECK_VARS)" $(PKE4_CHECK_VARS)
@@ -101,29 +103,32 @@ views_1.1: $(ECO1_BUILD)/final.gds
 views_pke4: $(PKE4_BUILD)/final.gds
 	$(MAKE) --no-print-directory views $(PKE4_CHECK_VARS)
 
-# Build the two layouts side by side
+# Build the four layouts, three chains side by side
 layouts:
-	$(MAKE) --no-print-directory -j 2 $(ECO2_BUILD)/final.gds $(PKE4_BUILD)/final.gds
+	$(MAKE) --no-print-directory -j 4 $(FLOW_BUILD)/final.gds $(ECO2_BUILD)/final.gds $(PKE4_BUILD)/final.gds eco1_sources
+	$(MAKE) --no-print-directory $(ECO1_BUILD)/synth.v $(ECO1_BUILD)/final.gds
 
 # Rebuilt releases 1.0 and 1.1 must equal their committed checksums
 release_checksums: $(FLOW_BUILD)/final.gds $(ECO1_BUILD)/final.gds
 	scripts/release_checksums.sh check
 
 SIGNOFF_FLAGS ?=
+SIGNOFF_CONFIGS = jericho_pke jericho_pke_eco1 jericho_pke_eco2 jericho_pke4
 signoff: layouts
 	@status=0; \
-	$(MAKE) --no-print-directory own_checks_eco2 > build/own_checks_eco2.log 2>&1 & eco_checks=$$!; \
-	$(MAKE) --no-print-directory own_checks_pke4 > build/own_checks_pke4.log 2>&1 & pke4_checks=$$!; \
-	wait $$eco_checks || status=1; \
-	cat build/own_checks_eco2.log; \
-	wait $$pke4_checks || status=1; \
-	cat build/own_checks_pke4.log; \
-	signoff run $(ECO2_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/jericho_pke_eco2 > build/signoff_jericho_pke_eco2.log 2>&1 & eco=$$!; \
-	signoff run $(PKE4_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/jericho_pke4 > build/signoff_jericho_pke4.log 2>&1 & pke4=$$!; \
-	wait $$eco || status=1; \
-	cat build/signoff_jericho_pke_eco2.log; \
-	wait $$pke4 || status=1; \
-	cat build/signoff_jericho_pke4.log; \
+	scripts/release_checksums.sh check || status=1; \
+	checks=""; \
+	for target in own_checks_1.0 own_checks_eco1 own_checks_eco2 own_checks_pke4; do \
+	  $(MAKE) --no-print-directory $$target > build/$$target.log 2>&1 & checks="$$checks $$!"; \
+	done; \
+	for job in $$checks; do wait $$job || status=1; done; \
+	cat build/own_checks_1.0.log build/own_checks_eco1.log build/own_checks_eco2.log build/own_checks_pke4.log; \
+	runs=""; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$$config > build/signoff_$$config.log 2>&1 & runs="$$runs $$!"; \
+	done; \
+	for job in $$runs; do wait $$job || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do cat build/signoff_$$config.log; done; \
 	exit $$status
 
 # Layout picture of the placed design, written to doc/layout_place.png

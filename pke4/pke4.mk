@@ -166,11 +166,14 @@ pke4_checks_negative: $(PKE4_BUILD)/checks/route.def
 	mkdir -p $(PKE4_SPOILED)
 	SPOIL_DATABASE=$(PKE4_BUILD)/final.odb SPOIL_FOLDER=$(PKE4_SPOILED) $(PKE4_CHECK_OPENROAD) pke4/spoil_checks.tcl
 	$(PYTHON) pke4/spoil_clock_wires.py $(PKE4_BUILD)/checks/route.def $(PKE4_SPOILED)/clock_wires.def
+	awk '$$2 == "build/flow/final.def" {$$1 = "0000000000000000000000000000000000000000000000000000000000000000"} {print}' \
+	  signoff/release_checksums.txt > $(PKE4_SPOILED)/checksums.txt
 	$(call pke4_reject,trunk_register,CHECK_DATABASE=$(PKE4_SPOILED)/trunk_register.odb $(PKE4_CHECK_OPENROAD) pke4/check_trunk_registers.tcl,FAIL. 1 registers or macros on trunk nets)
 	$(call pke4_reject,trunk_rule,CHECK_DATABASE=$(PKE4_SPOILED)/trunk_rule.odb $(PKE4_CHECK_OPENROAD) pke4/check_trunk_rule.tcl,FAIL. 1 of [0-9]+ trunk nets without a rule)
 	$(call pke4_reject,spare_on_chain,CHECK_DATABASE=$(PKE4_SPOILED)/spares.odb $(PKE4_CHECK_OPENROAD) pke4/check_spares.tcl,spare_0_flop feeds the scan input)
 	$(call pke4_reject,spare_on_clock,CHECK_DATABASE=$(PKE4_SPOILED)/spares.odb $(PKE4_CHECK_OPENROAD) pke4/check_spares.tcl,spare_1_flop/CLK is on the clock net)
 	$(call pke4_reject,clock_wire,$(PYTHON) pke4/check_clock_wires.py --before $(PKE4_BUILD)/checks/route.def --after $(PKE4_SPOILED)/clock_wires.def,FAIL. 1 of [0-9]+ clock nets have other wires)
+	$(call pke4_reject,release_checksum,RELEASE_CHECKSUMS=$(PKE4_SPOILED)/checksums.txt scripts/release_checksums.sh check,FAIL. build/flow/final.def is)
 	@if [ -s $(PKE4_SPOILED)/missed ]; then echo "pke4_checks_negative: FAIL, accepted: $$(cat $(PKE4_SPOILED)/missed)"; exit 1; fi
 	@echo "pke4_checks_negative: every spoiled input was rejected"
 
