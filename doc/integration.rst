@@ -1,9 +1,18 @@
 Integrating Jericho-PKE
 =======================
 
-Jericho-PKE is delivered as one hard block of 1,695.84 x 1,069.74 um with six SRAM macros inside. The current delivery is release 1.1, which is release 1.0 with the fault-injection lock added by ECO 1. ``make views`` writes the views of release 1.1 from the ECO's layout in ``build/eco1`` to ``build/views`` and checks them with ``make check_views``. ``make views_1.0`` does the same for release 1.0 from ``build/flow`` into ``build/views_1.0``. The views never rebuild the layout, so build it first with ``make eco1_gds`` (release 1.1) or ``make gds`` (release 1.0), and name the commit that built it with ``LAYOUT_COMMIT`` when it is not the checked-out one.
+Jericho-PKE is delivered as one hard block of 1,695.84 x 1,069.74 um with six SRAM macros inside. The current delivery is release 1.2, which is release 1.1 with the defect mends laid out afresh, and Jericho-PKE4, the same block with four elements, carries the same mends (section below). ``make views`` writes the views of release 1.2 from its layout in ``build/eco2`` to ``build/views`` and checks them with ``make check_views``. ``make views_1.1`` and ``make views_1.0`` do the same for releases 1.1 and 1.0 into ``build/views_1.1`` and ``build/views_1.0``. The views never rebuild the layout, so build it first with ``make eco2_gds`` (release 1.2), ``make eco1_gds`` (release 1.1) or ``make gds`` (release 1.0), and name the commit that built it with ``LAYOUT_COMMIT`` when it is not the checked-out one.
 
-The figures on this page come from the layout of release 1.0 (f89b05c), unless the section on release 1.1 below gives another. On it every register that captures an SRAM output is placed beside its pin, and the eco stage repairs in ECO rounds after its first full round. Its views were written by ``make views`` as part of ``make signoff`` in a clean checkout of that commit, and the power, IR-drop, DRC and LVS results come from the same run (``runs/signoff.csv``).
+The figures on this page come from the layout of release 1.0 (f89b05c), unless the sections on later releases below give another. On it every register that captures an SRAM output is placed beside its pin, and the eco stage repairs in ECO rounds after its first full round. Its views were written by ``make views`` as part of ``make signoff`` in a clean checkout of that commit, and the power, IR-drop, DRC and LVS results come from the same run (``runs/signoff.csv``).
+
+Release 1.2
+-----------
+
+Release 1.2 has the ports, registers, modes, pin sides, outline and constraints of release 1.1, and its layout is a new run of the same flow on the mended RTL (``runs/eco2.rst``). What changes at the boundary:
+
+- ``op_ready``, ``res_valid``, every AXI ready and valid and ``irq`` are low from the first cycle in which their reset's synchroniser is low, so no transfer is taken at the edge that clears the logic behind the port. Each is now a register ANDed with the synchroniser's second stage, or with ``test_mode`` held in a register in test mode. The delivered Liberty views and constraints time them as they are.
+- A job started after a faulted job computes from its own operands, a job that ends just before a core reset reports DONE, and a single injection armed after a job waits for a later job (``doc/interface.rst``).
+- Every SRAM macro has a Metal5 grid joined to TopMetal1, the two turned macros included. The abstract's obstructions and the supply pins on TopMetal1 are unchanged.
 
 Release 1.1
 -----------
@@ -273,7 +282,7 @@ Scan is full, with eight chains. Each runs on one clock, and the longest needs 7
 Jericho-PKE4
 ------------
 
-Jericho-PKE4 is the same block with four processing elements instead of three. It has the ports, registers, modes and constraints of release 1.1, LOCK included, and CONFIG reports four elements. A 2048-bit multiply takes 4,440 cycles and each 1024-bit exponentiation of the workload 23,656. ``make views_pke4`` writes its views from the layout in ``build/pke4`` to ``build/views_pke4``, with the list of spare cells, and checks them with ``check_views``. The derivative's RTL differs from release 1.1 only inside the sequencer and the chain tail, where the product-bank bits are constants at four elements (``pke4/rtl.patch``), so what is seen at the ports and registers is unchanged. The derivative is not signed off yet (``runs/pke4.rst``). The figures below come from its layout built by the scripts of 4132887.
+Jericho-PKE4 is the same block with four processing elements instead of three. It has the ports, registers, modes and constraints of release 1.2, LOCK and the defect mends included, and CONFIG reports four elements. A 2048-bit multiply takes 4,440 cycles and each 1024-bit exponentiation of the workload 23,656. ``make views_pke4`` writes its views from the layout in ``build/pke4`` to ``build/views_pke4``, with the list of spare cells, and checks them with ``check_views``. The derivative's RTL differs from release 1.2 only inside the sequencer and the chain tail, where the product-bank bits are constants at four elements (``pke4/rtl.patch``), so what is seen at the ports and registers is unchanged. The derivative is not signed off yet (``runs/pke4.rst``). The figures below come from its layout built by the scripts of 4132887.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,83 @@
+Release 1.2: defect mends and the Metal5 grid over the turned macros
+====================================================================
+
+Four RTL defects were found at the ports of release 1.1 and of Jericho-PKE4, and the power grid left the two turned macros without the Metal5 grid that the requirements ask for. The released ``rtl/`` and ``tb/`` stay as they are. ``eco/eco2/rtl.patch`` and ``eco/eco2/tb.patch`` apply to the copy that ECO 1's patches make, and both configurations that the repository delivers take them: release 1.2 (``signoff/jericho_pke_eco2.toml``, sources in ``build/eco2/src``) and the derivative (``pke4/sources.sh``). The RTL change touches the sequencer, head, tail, result and operand ports, register file and top, which a gate-level ECO on release 1.1's routed database cannot take in reasonable size, and the new Metal5 straps lie where release 1.1 routes signals over the turned macros. Release 1.2 is therefore a new run of the release's stage scripts on the mended sources (``eco/eco2/eco2.mk``), with its own grid stage (``eco/eco2/pdn.tcl``), which the derivative uses too.
+
+Defects and mends
+-----------------
+
+A job that met its second mismatch raised FAULT and streamed its zero beats while the head's prefetch and stream, the tail's copy and a copy start left pending by the first replay went on reading the banks. A START taken in the window after the last zero beat (about s/2 cycles) loaded its operands while those reads ran, the bank ports merged the two requests, and the job ended with DONE alone and wrong beats. After a fault on a copy stream the next job faulted at once, and an injection armed after the faulted job was used up with no job running. The sequencer's ``fault`` flag, high from the cycle after the second mismatch to the next START, now clears the head's prefetch, moves its stream to the last slot (which reads no bank, so the faulted pass still closes as the elements expect) and clears the tail's copy, and the fault drops a pending copy start. With the mend the faulted job's last bank request comes at most 2 cycles after the fault, and no cycle count changes.
+
+The two-cycle holds of DONE, FAULT, ERROR and the injection-fired event were cleared by the core reset, so an event raised in the cycle before the clearing edge lasted one core edge, which in one phase is no ``cfg_clk`` edge. A job that ended there was reported ABORTED, and a lost fired event let a single injection fire again. In reset a held event now keeps its two cycles and a trigger is still taken. The START hold is still cleared, since no START may be taken in reset.
+
+Every handshake output was a register cleared one edge after the synchronised reset fell, so a transfer could be taken at the clearing edge. ``op_ready``, ``res_valid``, every AXI ready and valid and ``irq`` are now gated with their synchroniser's second stage, which ``pke_reset_sync`` now also gives out (its flops are unchanged). In test mode the pin bypasses the synchroniser and the gate is held open by ``test_mode``, registered in each domain so that no path runs from an input pin to an output. A first version gated with the module's reset, which carries ``test_mode`` through the bypass, and the flow, which times with ``test_mode`` free, then saw that pin on the port paths:
+
+.. list-table:: Release 1.2 at placement (slow corner, ideal clocks)
+   :header-rows: 1
+
+   * - Port gate
+     - Worst setup
+     - TNS
+     - Worst path
+   * - ``reset_n | test_mode``
+     - -3.918 ns
+     - -25.6 ns
+     - ``test_mode`` to ``s_axi_awready``
+   * - ``reset_n | test_mode`` held in a register
+     - -4.352 ns
+     - -105.5 ns
+     - ``test_mode`` through the bypass to ``irq``, and an 18-buffer chain that repair strung on a side path
+   * - second stage ``|`` registered ``test_mode``
+     - -0.013 ns
+     - -0.021 ns
+     - core logic, as release 1.0's -0.003 ns
+
+A START that latched a longer length read word s/2 of the previous length in its first cycle, because the result stream stayed open after its last beat, and a STREAM 9 injection on that word fired there. The stream now ends with its last beat.
+
+Tests
+-----
+
+Each defect has a test in ``eco/eco2/tb.patch``, driven and checked at the ports: runs ``restart`` (defect 1: the issue's input with START 3 to 21 cycles after the last zero beat at 1024 bits and 3 or 49 at 2048, REPEAT faults on streams 0, 1, 3, 4, 6, 7, 10 and 11, and an injection armed after a faulted job) and ``reset_events`` (defect 2: the issue's input in both phases, and a search for the first reset offset that still shows ERROR, FAULT and the fired event, which must be the same in both phases), ``reset_port_edges`` at the end of run ``resets`` (defect 3: each handshake output and ``irq`` in cycle c+2 of each reset, both phases) and a chain of longer jobs with a STREAM 9 injection past the shorter result in run ``lengths`` (defect 4). The bench has nine runs.
+
+On the sources of release 1.2 without ``eco/eco2/rtl.patch`` (``signoff run signoff/jericho_pke_eco2.toml --only design,bench`` on 8317b98's testbench), four runs fail:
+
+.. code-block:: text
+
+   FAIL  bench        9 of 13 items passed, 45 s
+     fail run/test=lengths: MISMATCH at core cycle 915491: mul2048_e1 with a stream 9 injection on word 32:
+       INJECT reads 00020364 after the START response, before any operand beat, expected 00020365
+     fail run/test=resets,seed=1: MISMATCH at core cycle 367393: core reset with the last beat waiting, edge c+1 not
+       a cfg_clk edge: res_valid 1 in cycle c+2 with res_ready high, so the last beat was taken at the clearing edge c+3
+     fail run/test=restart: %Error: pke_bank_port.sv:190: Assertion failed in jericho_pke_tb.dut.u_modulus_port
+     fail run/test=reset_events: MISMATCH at core cycle 17199: core reset as the last beat is taken, edge c+1 not a
+       cfg_clk edge: STATUS 00000010 and IRQ_STATUS 00000008 ..., expected DONE and no ABORTED
+
+With the assertions off, ``restart`` reports 46 mismatches on each configuration, among them 32 wrong beats with STATUS 0x2 and REPLAYS 0 after the issue's input, STATUS 0x6 with CYCLES 176 and REPLAYS 1 after a copy-stream fault, and INJECT read with ARM 0 with no job running. The same four runs fail on the derivative's sources without the patch. With it, the bench passes on both (13 of 13 items, figures unchanged: 5,902 and 4,440 cycles for a 2048-bit multiply), and coverage on release 1.2 is 99.8% of lines and 99.6% of branches.
+
+The lengths run keeps its two clean jobs of 3,072 and 4,096 bits and adds the chain after them. The defect 2 search covers FAULT only through a fault on the result stream, and each reset of defect 3 is tested alone (run ``resets`` already tests them together).
+
+Metal5 grid over the turned macros
+----------------------------------
+
+On ``u_mem_exponent`` (R90) and ``u_mem_operand`` (MXR90) the Metal4 supply pins run across, as Metal5 does, 5.62 um apart over the array but irregularly over the control block, so no single pitch lands on them. ``eco/eco2/pdn.tcl`` reads each pin column from the database and lays a 2 um Metal5 strap centred on it, joined to it by Via4 along its length and to the TopMetal1 straps that cross it. The straps end at the outline, and the rest of the grid is shape for shape that of ``flow/pdn.tcl``.
+
+.. list-table:: Grid stage, release 1.1's grid against release 1.2's
+   :header-rows: 1
+
+   * - Macro
+     - Metal5 straps
+     - Via4 cuts
+     - TopVia1 cuts
+     - Metal5 tracks free across the macro
+   * - ``u_mem_exponent``
+     - 0 to 40
+     - 2,400 to 38,688
+     - 400 to 200
+     - 41% to 55%
+   * - ``u_mem_operand``
+     - 0 to 104
+     - 3,840 to 100,256
+     - 640 to 416
+     - 39% to 53%
+
+``scripts/check_macro_grid.tcl`` fails unless every macro has Metal5 straps of each supply net joined by Via4 to every Metal4 pin shape and by TopVia1 to TopMetal1. It fails on release 1.0's grid (``FAIL, 2 of 6 macros without a joined Metal5 grid``), on a copy with one Via4 array removed and on a database that it cannot read, and passes on both new grids. It is an own check of release 1.2 and the derivative, and CI runs it on both placements and on release 1.0's placement, which it must reject. Three other arrangements were set aside without a run: straps across the pins would run parallel to TopMetal1 and cut every Metal5 track over the macro, one fixed pitch misses the control block's pins, and keeping the old via stacks beside the straps blocks more tracks for nothing.
