@@ -19,7 +19,7 @@
      .level_in(core_rst_n),
 -    .level_out(core_reset_n)
 +    .level_out(core_reset_n),
-+    .level_synchronised(core_reset_synchronised)
++    .second_stage(core_reset_synchronised)
    );
  
    pke_reset_sync u_cfg_reset_sync (
@@ -28,7 +28,7 @@
      .level_in(cfg_rst_n),
 -    .level_out(cfg_reset_n)
 +    .level_out(cfg_reset_n),
-+    .level_synchronised(cfg_reset_synchronised)
++    .second_stage(cfg_reset_synchronised)
    );
  
    pke_reset_sync u_engine_reset_sync (
@@ -37,7 +37,7 @@
      .level_in(core_reset_n),
 -    .level_out(engine_out_of_reset)
 +    .level_out(engine_out_of_reset),
-+    .level_synchronised()
++    .second_stage()
    );
  
    pke_reset_sync u_config_reset_sync (
@@ -46,7 +46,7 @@
      .level_in(cfg_reset_n),
 -    .level_out(config_reset_n)
 +    .level_out(config_reset_n),
-+    .level_synchronised()
++    .second_stage()
    );
  
    assign engine_in_reset = ~engine_out_of_reset;
@@ -295,23 +295,20 @@
  
 --- a/rtl/pke_reset_sync.sv
 +++ b/rtl/pke_reset_sync.sv
-@@ -4,7 +4,8 @@ module pke_reset_sync (
+@@ -4,11 +4,11 @@ module pke_reset_sync (
    input  logic clk,
    input  logic test_mode,
    input  logic level_in,
 -  output logic level_out
 +  output logic level_out,
-+  output logic level_synchronised
++  output logic second_stage
  );
  
    logic first_stage;
-@@ -18,5 +19,6 @@ module pke_reset_sync (
+-  logic second_stage;
  
-   // Bypass in test mode so that scan controls the reset directly
-   assign level_out = test_mode ? level_in : second_stage;
-+  assign level_synchronised = second_stage;
- 
- endmodule
+   // Sample the level twice
+   always_ff @(posedge clk) begin
 --- a/rtl/pke_result_out.sv
 +++ b/rtl/pke_result_out.sv
 @@ -6,6 +6,7 @@ module pke_result_out #(
