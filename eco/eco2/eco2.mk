@@ -53,7 +53,7 @@ $(ECO2_BUILD)/synth.v: $(wildcard $(PROJECT_DIR)/rtl/*.sv) $(ECO1_DIR)/rtl.patch
 
 # Run one OpenROAD stage on this build folder
 # The release's stage scripts read and write $FLOW_BUILD, so they serve
-# unchanged. Only the power grid is new.
+# unchanged. The power grid and the eco stage's count of rounds are new.
 define eco2_stage
 @mkdir -p $(ECO2_BUILD)/logs
 $(call content_stage,eco2_$(1),cd $(PROJECT_DIR) && FLOW_BUILD=$(ECO2_BUILD) FLOW_THREADS=$(or $(3),$(FLOW_THREADS)) \
@@ -90,8 +90,8 @@ $(ECO2_BUILD)/grt.odb: $(ECO2_BUILD)/cts.odb $(STAGE_COMMON) $(FLOW_DIR)/route.t
 $(ECO2_BUILD)/route.odb: $(ECO2_BUILD)/grt.odb $(STAGE_COMMON) $(FLOW_DIR)/detail_route.tcl
 	$(call eco2_stage,route,flow/detail_route.tcl,$(ROUTE_THREADS))
 
-$(ECO2_BUILD)/eco.odb: $(ECO2_BUILD)/route.odb $(STAGE_COMMON) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco_round.tcl $(FLOW_DIR)/eco.tcl
-	$(call eco2_stage,eco,flow/eco.tcl,$(ROUTE_THREADS))
+$(ECO2_BUILD)/eco.odb: $(ECO2_BUILD)/route.odb $(STAGE_COMMON) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/eco_round.tcl $(ECO2_DIR)/eco.tcl
+	$(call eco2_stage,eco,eco/eco2/eco.tcl,$(ROUTE_THREADS))
 
 $(ECO2_BUILD)/final.odb: $(ECO2_BUILD)/eco.odb $(STAGE_COMMON) $(FLOW_DIR)/extract.tcl $(FLOW_DIR)/final.tcl
 	$(call eco2_stage,final,flow/final.tcl,$(ROUTE_THREADS))
