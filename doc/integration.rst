@@ -282,7 +282,7 @@ Scan is full, with eight chains. Each runs on one clock, and the longest needs 7
 Jericho-PKE4
 ------------
 
-Jericho-PKE4 is the same block with four processing elements instead of three. It has the ports, registers, modes and constraints of release 1.2, LOCK and the defect mends included, and CONFIG reports four elements. A 2048-bit multiply takes 4,440 cycles and each 1024-bit exponentiation of the workload 23,656. ``make views_pke4`` writes its views from the layout in ``build/pke4`` to ``build/views_pke4``, with the list of spare cells, and checks them with ``check_views``. The derivative's RTL differs from release 1.2 only inside the sequencer and the chain tail, where the product-bank bits are constants at four elements (``pke4/rtl.patch``), so what is seen at the ports and registers is unchanged. The derivative is not signed off yet (``runs/pke4.rst``). The figures below come from its layout built by the scripts of 4132887.
+Jericho-PKE4 is the same block with four processing elements instead of three. It has the ports, registers, modes and constraints of release 1.2, LOCK and the defect mends included, and CONFIG reports four elements. A 2048-bit multiply takes 4,440 cycles and each 1024-bit exponentiation of the workload 23,656. ``make views_pke4`` writes its views from the layout in ``build/pke4`` to ``build/views_pke4``, with the list of spare cells, and checks them with ``check_views``. The derivative's RTL differs from release 1.2 only inside the sequencer and the chain tail, where the product-bank bits are constants at four elements (``pke4/rtl.patch``), so what is seen at the ports and registers is unchanged. The derivative is not signed off yet (``runs/eco2.rst``). The figures below come from its layout built by the scripts of 4132887, before the defect mends.
 
 .. list-table::
    :header-rows: 1

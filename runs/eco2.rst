@@ -81,3 +81,39 @@ On ``u_mem_exponent`` (R90) and ``u_mem_operand`` (MXR90) the Metal4 supply pins
      - 39% to 53%
 
 ``scripts/check_macro_grid.tcl`` fails unless every macro has Metal5 straps of each supply net joined by Via4 to every Metal4 pin shape and by TopVia1 to TopMetal1. It fails on release 1.0's grid (``FAIL, 2 of 6 macros without a joined Metal5 grid``), on a copy with one Via4 array removed and on a database that it cannot read, and passes on both new grids. It is an own check of release 1.2 and the derivative, and CI runs it on both placements and on release 1.0's placement, which it must reject. Three other arrangements were set aside without a run: straps across the pins would run parallel to TopMetal1 and cut every Metal5 track over the macro, one fixed pitch misses the control block's pins, and keeping the old via stacks beside the straps blocks more tracks for nothing.
+
+Layouts and sign-off
+--------------------
+
+Both layouts were built from synthesis to the GDS in one build folder by the scripts of d508c17, release 1.2's eco stage by those of edd427c, at 4 threads up to the tree stage and 8 for routing. A first start in a fresh clone of e805b9f was stopped after CI's floorplan check on that commit found each synchroniser's first stage feeding a second cell: with its new output named ``level_synchronised`` the second stage's register took that name, and the scan stitching, which puts each second stage right after its first stage by name, no longer found it (mended in d508c17). Release 1.2's first eco stage then stopped in its third ECO round (RSZ-0074 in ``repair_timing``, after the second round had left setup at +0.090 ns), so its stage keeps two ECO rounds (``eco/eco2/eco.tcl``).
+
+.. list-table:: Both layouts by stage (slow corner setup, fast corner hold)
+   :header-rows: 1
+
+   * - Stage
+     - Release 1.2
+     - Jericho-PKE4
+   * - Placement (ideal clocks)
+     - -0.013 ns, 60.0%
+     - +0.037 ns, 60.0%
+   * - Tree stage
+     - +0.062 ns, hold +0.040 ns
+     -
+   * - Global route after repair
+     - -0.266 ns, hold +0.051 ns
+     -
+   * - Eco stage, after its last round (extracted)
+     - +0.090 ns, hold +0.051 ns, 62.4%
+     - +0.078 ns, hold +0.054 ns, 62.8%
+   * - Carry loop, worst (``report_carry_loop``)
+     - +0.413 ns
+     - +0.906 ns
+
+``signoff run --record`` on each layout passed every check that it had reported when this record was written, but ``electrical``, with DRC and the derivative's remaining checks still running.
+
+The derivative's one ``signoff`` miss is ``electrical``: ``u_mem_operand.u_macro/A_CLK`` slews 0.630 ns at the slow corner against the macro's limit of 0.595 ns, in both modes. The pin is driven straight from its clock gate (``sg13g2_slgcp_1``, the kit's only size), which on this layout stands 43 um west of the macro's outline. The cause of the longer transition is not traced yet, and a buffer on the net by ECO is the planned fix. Its own checks pass but two. ``pke4_check_clock_wires`` finds 2 of 1,211 clock nets with other wires after the ECO rounds than after detailed routing (``clknet_leaf_267_core_clk_regs`` and ``clknet_leaf_77_g_element[1].u_element.clk``), not traced yet. ``pke4_checks_negative`` failed its checksum case, which reads release 1.0's and 1.1's layouts, since they were not built in this folder.
+
+Release 1.2 fails ``electrical`` (fanout, both modes, every corner) and its own check ``report_clock_trees`` on one net: ``clknet_0_cfg_clk`` drives 32 ``sg13g2_buf_16`` leaf buffers, over the fanout limit of 8. The release's tree stage built it so (its ``cts.odb`` already has it), where release 1.0's root drives 8 buffers. The derivative's tree stage cuts every clock net over eight loads and passes.
+
+The misses are listed in ``signoff/pending``. None of them was mended in this run.
+

@@ -428,3 +428,8 @@ That is a sign-off of this layout at its build folder. Release 2.0 still waits f
      - 0, clean
 
 The worst setup path runs from ``u_head.out_valid`` to element 0's ``quotient_seed[15]``, and the worst hold path at fast from element 3's ``n_pipe[50]`` to the tail's ``subtract_n[12]`` scan input. Clock-pin slew is 40 ps at typical at most, and port skew 0.119 ns.
+
+Layout with the defect mends
+----------------------------
+
+The derivative takes release 1.2's RTL and testbench patches and its grid stage (``runs/eco2.rst``), and its layout was built again from synthesis by the scripts of d508c17. That section gives its figures and its sign-off.

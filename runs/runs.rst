@@ -386,3 +386,33 @@ Every run that decided something is listed here, newest last. Timing is at the s
      - 0
      - 62.5% utilization
      - ``pke4.rst``
+   * - Release 1.2 with the port gate on the module's reset, placement
+     - 04e926e
+     - placement
+     - -4.352
+     - -105.524
+     - -0.286
+     - -
+     - -
+     - 1,048,602
+     - ``eco2.rst``
+   * - Release 1.2, final layout
+     - d508c17 (eco stage of edd427c)
+     - GDS
+     - +0.090
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 1,094,563, 62.4%
+     - ``eco2.rst``
+   * - Jericho-PKE4 with the defect mends, final layout
+     - d508c17
+     - GDS
+     - +0.078
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 1,207,419, 62.8%
+     - ``eco2.rst``

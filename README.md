@@ -1,20 +1,46 @@
 # Jericho-PKE
 
-Jericho-PKE is a residue-checked Montgomery exponentiation engine for RSA moduli of 1024 to 4096 bits, hardened as one flat block on IHP SG13G2 at 133 MHz with six SRAM macros. Every limb step of every multiply is checked modulo 255, and a failed check replays the affected pass from the idle product bank. Release 1.1 adds a lock on the checker's fault injection, made as an ECO on the routed database of release 1.0. Release 2.0 adds Jericho-PKE4, the same block with four elements, for hosts that need a 2048-bit multiply within 4,500 cycles as it stands.
+Jericho-PKE is a residue-checked Montgomery exponentiation engine for RSA moduli of 1024 to 4096 bits, hardened as one flat block on IHP SG13G2 at 133 MHz with six SRAM macros. Every limb step of every multiply is checked modulo 255, and a failed check replays the affected pass from the idle product bank. Release 1.1 adds a lock on the checker's fault injection, made as an ECO on the routed database of release 1.0. Jericho-PKE4 is the same block with four elements, for hosts that need a 2048-bit multiply within 4,500 cycles as it stands. Release 1.2 and Jericho-PKE4 carry the mends of four RTL defects and a Metal5 grid over every macro, each laid out afresh.
 
 ![Routed layout: macro strips north and south, exponent macro west, operand macro east](doc/layout_route.png)
 
 The routed design of release 1.0 (f89b05c, frozen RTL 1f2f485) after its eco stage (`make picture_route`). The north strip holds the modulus and ladder memories, the south strip the two product banks, the turned exponent memory sits on the west edge and the operand memory stands upright on the east edge, pins facing west, with the element chain in the band between them. `doc/layout_place.png` shows the same design placed.
 
+## Release 1.2 and Jericho-PKE4: defect mends
+
+Four RTL defects were found at the ports of release 1.1 and Jericho-PKE4, and the power grid left the two turned macros without the Metal5 grid that the requirements ask for (`runs/eco2.rst`):
+
+- A job that met its second mismatch left its head and copy reading the banks while its zero beats streamed, so a job started right after it could compute a wrong result reported as good. The faulted job's units now stop.
+- DONE, FAULT, ERROR and the injection-fired event raised in the cycle before a core reset's clearing edge could be lost. They now keep their two-cycle hold through the reset.
+- `op_ready`, `res_valid`, the AXI readies and valids and `irq` could still take a transfer at the edge that clears the logic behind them. They are now gated with their reset's synchroniser.
+- A START of a longer job read one result word past the previous job's, which used up a STREAM 9 injection. The result stream now ends with its last beat.
+- `eco/eco2/pdn.tcl` lays a Metal5 strap on each supply pin column of `u_mem_exponent` and `u_mem_operand`, and `check_macro_grid` fails unless every macro has a joined Metal5 grid.
+
+The released `rtl/`, `tb/` and flow stay as they are. `eco/eco2/rtl.patch` and `eco/eco2/tb.patch` apply after ECO 1's patches, each defect has a bench test that fails without the mend (runs `restart`, `reset_events`, `resets` and `lengths`), and both configurations take them. Release 1.2 (`signoff/jericho_pke_eco2.toml`) is a new run of the release's stage scripts on the mended sources with the new grid stage (`eco/eco2/eco2.mk`), since the RTL change is too large for a gate-level ECO and the new straps lie where release 1.1 routes signals. Jericho-PKE4 is built by its own stages as before, with the mended sources and the same grid stage. ECO 1's scripts stay in the build, since `make signoff` still rebuilds release 1.1 against its checksums.
+
+Both mended layouts were built from synthesis to the GDS in one build folder by the scripts of d508c17 (release 1.2's eco stage by those of edd427c), and `signoff run --record` ran on each. Neither is signed off yet, and the misses stand in `signoff/pending`:
+
+| Figure | Release 1.2 | Jericho-PKE4 |
+|---|---|---|
+| Setup and hold after the eco stage (slow and fast, extracted) | +0.090 ns, +0.051 ns | +0.078 ns, +0.054 ns |
+| Utilization after routing | 62.4% | 62.8% |
+| Carry loop, worst | +0.413 ns, single-cycle | +0.906 ns, single-cycle |
+| Bench, coverage | 13 of 13, 99.8% of lines and 99.6% of branches | 13 of 13, `bench`, `coverage`, `mutants`, `rtl`, `equiv`, `gatesim` pass |
+| `signoff` | every check passed up to the DRC decks but `electrical` (fanout of one clock net) | every check passed up to the DRC decks but `electrical` (slew at one macro clock pin) |
+| Own checks | all pass but `report_clock_trees` (the same net) | all pass but `pke4_check_clock_wires` (2 of 1,211 clock nets with other wires) and `pke4_checks_negative` (its checksum case needs release 1.0 built in the same folder) |
+
+The derivative's one `signoff` miss is the slew at `u_mem_operand.u_macro/A_CLK`, 0.630 ns against its limit of 0.595 ns at the slow corner. The pin is driven straight from its clock gate, and a buffer by ECO is the planned fix. Release 1.2's one `signoff` miss is the fanout of `clkbuf_0_cfg_clk`, 32 loads against the limit of 8, which `report_clock_trees` finds too. Its tree stage, which is the release's, built it so, where the derivative's tree stage cuts such nets.
+
+
 ## Release 2.0: Jericho-PKE4
 
 Jericho-PKE4 is release 1.1 built with four elements, the count that the specification plans, where releases 1.0 and 1.1 have three. It has the same top module, ports, registers and modes, LOCK included, and CONFIG reports four elements. `pke4/sources.sh` writes its sources under `build/pke4/src` from the locked `rtl/` and `tb/` with ECO 1's patches, the element count and the derivative's own `pke4/rtl.patch`, and stops if an edit changes nothing. That patch makes the product-bank bits constants, since every pass count is even at four elements and synthesis dropped their registers, which `rtl` could then not pair. Its stages are the files in `pke4/`, which call the release's stage scripts where the step is the same, and it is signed off by `signoff/jericho_pke4.toml` against its own locked limits. The flow files that build releases 1.0 and 1.1 are unchanged (`git diff c265b77 -- flow eco/eco1/*.tcl eco/eco1/*.patch` is empty), and `make signoff` compares their rebuilt final DEF and netlist with the checksums in `signoff/release_checksums.txt`.
 
-Release 2.0 is not signed off yet, because `make signoff` of all three configurations from an empty build folder has not run on this version. The derivative's layout was built from synthesis to the GDS in one build folder by the scripts of bf78359 (to detailed routing) and 4132887 (eco stage on), and on it `signoff run signoff/jericho_pke4.toml` passed 29 checks, DRC (0 markers over 862 rules), LVS, IR drop and `rtl` among them, and failed only `record`, since `runs/signoff.csv` held no row of the derivative's figures for a run without `--record`. The same run with `--record` on that layout then ended SIGNOFF PASS and wrote the derivative's row to `runs/signoff.csv`, and `make own_checks_pke4` passed every own check and its negative tests (`runs/pke4.rst`). An earlier layout, built before the RTL patch and the fixes to the tree and eco stages, failed `grid`, `rtl`, `check_views` and `check_clock_wires`.
+`make signoff SIGNOFF_FLAGS=--record THREADS=5` ran on bfb8b4d in a fresh clone with an empty build folder and an empty HOME. It rebuilt releases 1.0 and 1.1 equal to their checksums (all four files match) and the derivative's layout with the figures below, and every own check passed on release 1.0's and release 1.1's layouts. On the derivative's, `check_views` and its negative test failed before they ran: the spare list was named by a relative path while its make rule names it by an absolute one, so make found no rule to write it (mended in e805b9f). The three `signoff` runs were stopped during their DRC decks, so that the machine could build the mended layouts, and release 2.0 is therefore not signed off. The derivative now carries the defect mends (section above).
 
 `doc/pke4_place.png` and `doc/pke4_route.png` show its layout placed and routed, with the release's arrangement in the larger outline.
 
-| Target (specification) | Jericho-PKE4 (layout of 4132887) | Release 1.0 |
+| Target (specification) | Jericho-PKE4 before the mends (layout of 4132887, and of bfb8b4d with the same figures) | Release 1.0 |
 |---|---|---|
 | Elements, 2048-bit multiply at most 4,500 cycles unscaled | 4 elements, 4,440 cycles | 3 elements, 5,902 cycles (4,426.5 scaled) |
 | Identical cycle counts for the two 1024-bit workload jobs | 23,656 and 23,656 | 31,408 and 31,408 |
@@ -106,8 +132,11 @@ The targets of release 1.0 against its own run. Every figure comes from the rele
 | `make synth floorplan pdn place` | Synthesis with OpenROAD-flow-scripts, then the block's own floorplan, power grid and placement stages |
 | `make cts grt` | Clock trees with setup and hold repair, then global routing with repair and antenna diodes |
 | `make route eco final gds` | Detailed routing on Metal1 to Metal5, repair on the routed layout (one full round, then ECO rounds on parasitics extracted from a copy), the final database, DEF and netlist, and the GDS streamed by KLayout |
-| `make views` | The hand-off views of release 1.1 in `build/views` from the ECO's layout (`make views_1.0`: release 1.0's in `build/views_1.0`): GDS, abstract LEF, Liberty at slow and fast, SPEF, netlist, constraints with every budget as a number, pin map and scan chains, checked by `make check_views` (`doc/integration.rst`) |
-| `make signoff` | Builds release 1.0 and the derivative side by side up to the GDS and ECO 1 on release 1.0's final database, compares the rebuilt releases with their committed checksums, runs the project's own checks and their negative tests on all three layouts, then `signoff run` of the three configurations in both modes, side by side; `SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv` |
+| `make views` | The hand-off views of release 1.2 in `build/views` from its layout (`make views_1.1`, `make views_1.0`: releases 1.1 and 1.0 in `build/views_1.1` and `build/views_1.0`): GDS, abstract LEF, Liberty at slow and fast, SPEF, netlist, constraints with every budget as a number, pin map and scan chains, checked by `make check_views` (`doc/integration.rst`) |
+| `make signoff` | Builds release 1.0, release 1.2 and the derivative side by side up to the GDS and ECO 1 on release 1.0's final database, compares the rebuilt releases 1.0 and 1.1 with their committed checksums, runs the project's own checks and their negative tests on all four layouts (the grid check on the two mended ones), then `signoff run` of the four configurations in both modes, side by side; `SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv` |
+| `make eco2_sources eco2_synth eco2_place ... eco2_gds` | Release 1.2: the mended RTL and testbench under `build/eco2/src`, their synthesis by the release's settings, and the release's stages with the new grid stage into `build/eco2` |
+| `make eco2_bench eco2_mutants eco2_early eco2_check_floorplan own_checks_eco2` | `signoff` on release 1.2's sources, its early run, its floorplan check and its own checks |
+| `make check_macro_grid` | The Metal5 grid over every macro on `GRID_DATABASE` (default: the checked layout), with `check_macro_grid_negative` |
 | `make eco1_sources eco1_synth eco1 eco1_gds` | ECO 1: the patched RTL and testbench under `build/eco1/src`, their synthesis by the release's settings, the ECO on release 1.0's final database, and its GDS |
 | `make eco1_bench eco1_mutants` | `signoff` on the patched sources: lock, design and bench, then coverage and mutants |
 | `make own_checks_1.0 own_checks_eco1` | The project's own checks alone, on release 1.0's or the ECO's layout: scan shift, four-state reset, carry loop, clock trees, utilization, TopMetal2, hand-off views |
@@ -121,7 +150,7 @@ The targets of release 1.0 against its own run. Every figure comes from the rele
 | `make check_floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 
-CI runs `.ci/run`: the model tests, `signoff` on the sources (lock, design, bench, coverage and mutants), `signoff` on the ECO's and the derivative's sources (lock, design, bench and coverage), the placement of the release and of the derivative with their floorplan checks, the release's negative test, and both early runs. A dry run in a clean clone with an empty HOME took 602 s on 97d8e20, and 784 s on 8bfeeaa and 814 s on 4132887, each beside a sign-off run. The derivative's mutants run outside CI (`make pke4_mutants`), since they take eight minutes. `make signoff` runs outside CI. From an empty build folder at THREADS=8 it took 2 h 51 min for the release: 95 minutes to the GDS (detailed routing 30, the eco stage 47), the own checks, and `signoff`, whose DRC decks alone took 67 minutes.
+CI runs `.ci/run`: the model tests, `signoff` on the sources (lock, design, bench, coverage and mutants), `signoff` on release 1.2's and the derivative's sources (lock, design, bench and coverage), the placement of releases 1.0 and 1.2 and of the derivative with their floorplan checks and early runs, the grid check on the two mended placements and its rejection of release 1.0's grid, and the release's negative floorplan test. A dry run in a clean clone with an empty HOME passed all 21 steps in 1,023 s on d508c17, beside two layout runs. The derivative's mutants run outside CI (`make pke4_mutants`), since they take eight minutes. `make signoff` runs outside CI. From an empty build folder at THREADS=8 it took 2 h 51 min for the release: 95 minutes to the GDS (detailed routing 30, the eco stage 47), the own checks, and `signoff`, whose DRC decks alone took 67 minutes.
 
 Required tools: `signoff` (the sign-off command of this machine), OpenROAD with OpenSTA, Yosys with its built-in Slang frontend, Verilator 5, Icarus Verilog 13 or later (`make signoff` only), KLayout with its Python module in `$PYTHON_EXE`, OpenROAD-flow-scripts in `$FLOW_HOME` and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs Debian's `rumur`.
 
@@ -135,7 +164,7 @@ Required tools: `signoff` (the sign-off command of this machine), OpenROAD with 
 | `tests/` | Model tests and generated vectors (`tests/cases`) |
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | Synthesis settings and the OpenROAD stages |
-| `eco/` | ECO 1: RTL and testbench patches, the ECO scripts and their make rules |
+| `eco/` | ECO 1: RTL and testbench patches, the ECO scripts and their make rules; `eco2/`: the defect mends, release 1.2's grid stage, configuration and make rules |
 | `pke4/` | Jericho-PKE4: the script that writes its sources, its design description, stages, own checks and make rules |
 | `scripts/` | Floorplan and scan checks, gate-level scan and four-state simulations, layout reports |
 | `signoff/` | Sign-off configuration, locked limits and open items |
@@ -154,11 +183,13 @@ Release 1.1 (ECO 1) adds the fault-injection lock on release 1.0's routed databa
 
 Release 2.0 adds Jericho-PKE4 (`runs/pke4.rst`): its sources from the locked RTL and testbench with ECO 1's patches and its own RTL patch, an outline from its first synthesis by the release's rule, the release's floorplan in that outline, a tree stage that hangs every register on a leaf buffer, routes the trunks at double spacing and places spare cells, ECO-only repair rounds that keep every clock wire, and own checks for each of these with spoiled inputs. The release's flow files are unchanged, and the rebuilt releases are held to committed checksums.
 
-Open for release 2.0 (`runs/pke4.rst`):
-- Release 2.0 is not signed off until one `make signoff SIGNOFF_FLAGS=--record` from an empty build folder ends SIGNOFF PASS for all three configurations with every own check passing. That run has not been made on this version, so its time is not known. `signoff/pending` is empty.
-- After detailed routing the later ECO rounds cannot repair setup, since every setup move there crashed OpenROAD (signal 11 in the global router's callbacks). Setup must hold from the first round, as it did here (+0.098 ns after it).
+Open (`runs/eco2.rst`, `runs/pke4.rst`):
+- Neither release 1.2 nor Jericho-PKE4 has yet passed one `make signoff SIGNOFF_FLAGS=--record` from an empty build folder with every own check. The run on bfb8b4d failed the derivative's `check_views` on a make rule (mended), and the run on e805b9f was stopped at the scan-chain fault of its mended layouts (mended). The figures above come from layouts built in one build folder by the make targets that `make signoff` runs, and from `signoff run` on them.
+- `signoff/pending` lists the misses of those layouts: the derivative's slew at `u_mem_operand.u_macro/A_CLK` (`electrical`) and its `pke4_check_clock_wires`, release 1.2's 32 loads on `clknet_0_cfg_clk` (`electrical` and `report_clock_trees`), and the checksum case of `pke4_checks_negative`, which needs release 1.0 built in the same folder.
+- Releases 1.0 and 1.1 keep the defects and the grid that they were released with: the two turned macros have no Metal5 grid there, and `check_macro_grid` rejects them. Release 1.2 carries the mends.
+- After detailed routing the derivative's later ECO rounds cannot repair setup, since every setup move there crashed OpenROAD (signal 11 in the global router's callbacks), and release 1.2's eco stage stops after two ECO rounds, since a third stopped in `repair_timing` (RSZ-0074). Setup must hold from the rounds that run.
 - The elements are not placed in columns from west to east. Regions that held each element's registers acted as fences that left the rest 158.8% of the remaining area (GPL-0301), and flat synthesis names no other cell by its element.
-- A signal net that an ECO round routes again does so with the trunk rules held off, so it may pass a trunk at single spacing. That is not counted.
+- A signal net that the derivative's ECO rounds route again does so with the trunk rules held off, so it may pass a trunk at single spacing. That is not counted.
 
 Open for releases 1.0 and 1.1: `signoff/pending` holds no row of theirs, and one aim of ECO 1 is not met. Routing the changed nets also moved pin-access vias of 53 nets that the ECO did not change, 32 of them clock nets, at pins far from the change, so not every clock wire of release 1.0 is kept. The cause is now known: the detailed router routes again every net on a non-default rule in each run, and a second run on release 1.0's unchanged database moved the same 32 clock nets (`runs/pke4.rst`). The clock trees' cells, places and sinks are kept but for the one new sink (`frozen` keeps `clock_tree`), and timing moved by 1 ps at most. Three ways of holding those wires as special nets left 19 to 22 router violations at the new cells' pins (`runs/eco1.rst`).
 
