@@ -32,9 +32,9 @@ Both mended layouts were built from synthesis to the GDS in one build folder by 
 The derivative's one `signoff` miss is the slew at `u_mem_operand.u_macro/A_CLK`, 0.630 ns against its limit of 0.595 ns at the slow corner. The pin is driven straight from its clock gate, and a buffer by ECO is the planned fix. Release 1.2's one `signoff` miss is the fanout of `clkbuf_0_cfg_clk`, 32 loads against the limit of 8, which `report_clock_trees` finds too. Its tree stage, which is the release's, built it so, where the derivative's tree stage cuts such nets.
 
 
-## Release 2.0: Jericho-PKE4
+## Jericho-PKE4 (release 2.0, not signed off)
 
-Jericho-PKE4 is release 1.1 built with four elements, the count that the specification plans, where releases 1.0 and 1.1 have three. It has the same top module, ports, registers and modes, LOCK included, and CONFIG reports four elements. `pke4/sources.sh` writes its sources under `build/pke4/src` from the locked `rtl/` and `tb/` with ECO 1's patches, the element count and the derivative's own `pke4/rtl.patch`, and stops if an edit changes nothing. That patch makes the product-bank bits constants, since every pass count is even at four elements and synthesis dropped their registers, which `rtl` could then not pair. Its stages are the files in `pke4/`, which call the release's stage scripts where the step is the same, and it is signed off by `signoff/jericho_pke4.toml` against its own locked limits. The flow files that build releases 1.0 and 1.1 are unchanged (`git diff c265b77 -- flow eco/eco1/*.tcl eco/eco1/*.patch` is empty), and `make signoff` compares their rebuilt final DEF and netlist with the checksums in `signoff/release_checksums.txt`.
+Jericho-PKE4 is release 1.2 built with four elements, the count that the specification plans, where the other releases have three. It has the same top module, ports, registers and modes, LOCK included, and CONFIG reports four elements. `pke4/sources.sh` writes its sources under `build/pke4/src` from the locked `rtl/` and `tb/` with ECO 1's patches, the defect mends, the element count and the derivative's own `pke4/rtl.patch`, and stops if an edit changes nothing. That patch makes the product-bank bits constants, since every pass count is even at four elements and synthesis dropped their registers, which `rtl` could then not pair. Its stages are the files in `pke4/`, which call the release's stage scripts where the step is the same, and it is signed off by `signoff/jericho_pke4.toml` against its own locked limits. The flow files that build releases 1.0 and 1.1 are unchanged (`git diff c265b77 -- flow eco/eco1/*.tcl eco/eco1/*.patch` is empty), and `make signoff` compares their rebuilt final DEF and netlist with the checksums in `signoff/release_checksums.txt`.
 
 `make signoff SIGNOFF_FLAGS=--record THREADS=5` ran on bfb8b4d in a fresh clone with an empty build folder and an empty HOME. It rebuilt releases 1.0 and 1.1 equal to their checksums (all four files match) and the derivative's layout with the figures below, and every own check passed on release 1.0's and release 1.1's layouts. On the derivative's, `check_views` and its negative test failed before they ran: the spare list was named by a relative path while its make rule names it by an absolute one, so make found no rule to write it (mended in e805b9f). The three `signoff` runs were stopped during their DRC decks, so that the machine could build the mended layouts, and release 2.0 is therefore not signed off. The derivative now carries the defect mends (section above).
 
