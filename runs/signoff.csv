@@ -24,20 +24,20 @@ jericho_pke4,bench_elements,4
 jericho_pke4,bench_exp1024_first_cycles,23656
 jericho_pke4,bench_exp1024_second_cycles,23656
 jericho_pke4,bench_mul2048_cycles,4440
-jericho_pke4,cell_area_um2,820303
+jericho_pke4,cell_area_um2,825042
 jericho_pke4,core_area_um2,1.92317e+06
 jericho_pke4,die_area_um2,1.98552e+06
 jericho_pke4,excepted_endpoints,4
 jericho_pke4,exceptions,7
 jericho_pke4,exp1024_cycle_difference,0
-jericho_pke4,hold_slack_ns,0.050664
+jericho_pke4,hold_slack_ns,0.054553
 jericho_pke4,max_delays_ns,7.518
 jericho_pke4,period_ns,7.518
-jericho_pke4,power_mw,73.0262
-jericho_pke4,setup_slack_ns,0.097774
-jericho_pke4,synth_cells,80219
-jericho_pke4,timed_endpoints,29528
-jericho_pke4,wire_length_um,2.57283e+06
+jericho_pke4,power_mw,73.1689
+jericho_pke4,setup_slack_ns,0.077927
+jericho_pke4,synth_cells,81103
+jericho_pke4,timed_endpoints,29534
+jericho_pke4,wire_length_um,2.57454e+06
 jericho_pke_eco1,bench_cycles,94903
 jericho_pke_eco1,bench_elements,3
 jericho_pke_eco1,bench_exp1024_first_cycles,31408
