@@ -119,7 +119,17 @@ Both layouts were built from synthesis to the GDS in one build folder by the scr
    PASS  drc          3 of 3 items passed, 3679 s
    SIGNOFF FAIL jericho_pke4 (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
 
-Its figures: setup +0.078 ns and hold +0.055 ns (func), shift setup +19.68 ns, DRC 0, IR drop 0.069% (0.83 mV), 73.2 mW, 48,944 placed cells, 62.8%. The same run on release 1.2's layout failed ``electrical`` on fanout, and every other check that it had reported when this record was written passed (up to ``gatesim``, with its DRC decks still running).
+Its figures: setup +0.078 ns and hold +0.055 ns (func), shift setup +19.68 ns, DRC 0, IR drop 0.069% (0.83 mV), 73.2 mW, 48,944 placed cells, 62.8%. On release 1.2's layout it ended:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 19 items passed, 300 s
+           fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_cfg_clk/X 32 (at most 8)
+           (the same at typical and fast, and in shift mode)
+   PASS  drc          3 of 3 items passed, 2778 s
+   SIGNOFF FAIL jericho_pke_eco2 (not signed off): 28 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures: setup +0.090 ns and hold +0.056 ns (func), shift setup +19.61 ns, DRC 0, IR drop 0.071% (0.85 mV), 63.9 mW, 41,689 placed cells, 62.4%.
 
 The derivative's one ``signoff`` miss is ``electrical``: ``u_mem_operand.u_macro/A_CLK`` slews 0.630 ns at the slow corner against the macro's limit of 0.595 ns, in both modes. The pin is driven straight from its clock gate (``sg13g2_slgcp_1``, the kit's only size), which on this layout stands 43 um west of the macro's outline. The cause of the longer transition is not traced yet, and a buffer on the net by ECO is the planned fix. Its own checks pass but two. ``pke4_check_clock_wires`` finds 2 of 1,211 clock nets with other wires after the ECO rounds than after detailed routing (``clknet_leaf_267_core_clk_regs`` and ``clknet_leaf_77_g_element[1].u_element.clk``), not traced yet. ``pke4_checks_negative`` failed its checksum case, which reads release 1.0's and 1.1's layouts, since they were not built in this folder.
 

@@ -58,3 +58,23 @@ jericho_pke_eco1,setup_slack_ns,0.166523
 jericho_pke_eco1,synth_cells,45086
 jericho_pke_eco1,timed_endpoints,26505
 jericho_pke_eco1,wire_length_um,2.24982e+06
+jericho_pke_eco2,bench_cycles,94903
+jericho_pke_eco2,bench_elements,3
+jericho_pke_eco2,bench_exp1024_first_cycles,31408
+jericho_pke_eco2,bench_exp1024_second_cycles,31408
+jericho_pke_eco2,bench_mul2048_cycles,5902
+jericho_pke_eco2,cell_area_um2,712186
+jericho_pke_eco2,core_area_um2,1.75454e+06
+jericho_pke_eco2,die_area_um2,1.81411e+06
+jericho_pke_eco2,excepted_endpoints,4
+jericho_pke_eco2,exceptions,7
+jericho_pke_eco2,exp1024_cycle_difference,0
+jericho_pke_eco2,hold_slack_ns,0.056242
+jericho_pke_eco2,max_delays_ns,7.518
+jericho_pke_eco2,mul2048_cycles_at_four_elements,4426.5
+jericho_pke_eco2,period_ns,7.518
+jericho_pke_eco2,power_mw,63.8713
+jericho_pke_eco2,setup_slack_ns,0.089708
+jericho_pke_eco2,synth_cells,46079
+jericho_pke_eco2,timed_endpoints,26511
+jericho_pke_eco2,wire_length_um,2.26341e+06

@@ -26,7 +26,7 @@ Both mended layouts were built from synthesis to the GDS in one build folder by 
 | Utilization after routing | 62.4% | 62.8% |
 | Carry loop, worst | +0.413 ns, single-cycle | +0.906 ns, single-cycle |
 | Bench, coverage | 13 of 13, 99.8% of lines and 99.6% of branches | 13 of 13, `bench`, `coverage`, `mutants`, `rtl`, `equiv`, `gatesim` pass |
-| `signoff` | every check passed up to the DRC decks but `electrical` (fanout of one clock net) | `SIGNOFF FAIL jericho_pke4: 28 passed; failed: electrical` (slew at one macro clock pin). DRC 0, LVS, IR drop 0.069%, 73.2 mW, 48,944 placed cells, shift setup +19.68 ns |
+| `signoff` | `SIGNOFF FAIL jericho_pke_eco2: 28 passed; failed: electrical` (fanout of one clock net). DRC 0, LVS, IR drop 0.071%, 63.9 mW, 41,689 placed cells, shift setup +19.61 ns | `SIGNOFF FAIL jericho_pke4: 28 passed; failed: electrical` (slew at one macro clock pin). DRC 0, LVS, IR drop 0.069%, 73.2 mW, 48,944 placed cells, shift setup +19.68 ns |
 | Own checks | all pass but `report_clock_trees` (the same net) | all pass but `pke4_check_clock_wires` (2 of 1,211 clock nets with other wires) and `pke4_checks_negative` (its checksum case needs release 1.0 built in the same folder) |
 
 The derivative's one `signoff` miss is the slew at `u_mem_operand.u_macro/A_CLK`, 0.630 ns against its limit of 0.595 ns at the slow corner. The pin is driven straight from its clock gate, and a buffer by ECO is the planned fix. Release 1.2's one `signoff` miss is the fanout of `clkbuf_0_cfg_clk`, 32 loads against the limit of 8, which `report_clock_trees` finds too. Its tree stage, which is the release's, built it so, where the derivative's tree stage cuts such nets.
