@@ -83,3 +83,54 @@ proc walk_clock_trees {{ports {core_clk cfg_clk}}} {
 proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
+
+# Split clock nets over the library's fanout limit
+# The loads of such a net are cut by place into groups of eight at most,
+# and each group gets a buffer of the driver's size at its centre. Returns
+# the number of nets split.
+proc split_clock_nets {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set trees [walk_clock_trees]
+  set split_nets 0
+  foreach net [concat [dict get $trees trunk] [dict get $trees leaf]] {
+    set loads {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    if {[llength $loads] <= 8 || $driver eq ""} continue
+    incr split_nets
+    set groups [expr {int(ceil([llength $loads] / 8.0))}]
+    set columns [expr {int(ceil(sqrt($groups)))}]
+    set per_column [expr {int(ceil([llength $loads] / double($columns)))}]
+    set by_x [lsort -integer -index 1 $loads]
+    set group 0
+    for {set first 0} {$first < [llength $by_x]} {incr first $per_column} {
+      set column [lsort -integer -index 2 [lrange $by_x $first [expr {$first + $per_column - 1}]]]
+      for {set start 0} {$start < [llength $column]} {incr start 8} {
+        set members [lrange $column $start [expr {$start + 7}]]
+        set pins {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach member $members {
+          lassign $member iterm x y
+          lappend pins [pin_name $iterm]
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+        }
+        incr group
+        insert_buffer -net [get_nets [$net getName]] -load_pins [get_pins $pins] -buffer_cell [[$driver getMaster] getName] \
+          -location [list [expr {$sum_x / [llength $members] / $dbu}] [expr {$sum_y / [llength $members] / $dbu}]] \
+          -buffer_name clkbuf_split_${split_nets}_$group -net_name clknet_split_${split_nets}_$group
+      }
+    }
+    puts "Split [$net getName], [llength $loads] loads, into $group groups"
+  }
+  return $split_nets
+}

@@ -17,6 +17,46 @@ set_dont_use [get_lib_cells {*/sg13g2_lgcp_1 */sg13g2_sighold */sg13g2_slgcp_1 *
 set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set_wire_rc -clock -layers {Metal4 Metal5}
 
+# Put each SRAM's clock gate beside its clock pin
+# The gate, sg13g2_slgcp_1 and the library's only size, drives the SRAM's
+# clock pin alone. The placer leaves it near the logic that drives its
+# enable: on the layout of d508c17 the operand SRAM's gate stood 330 um
+# from its pin, and that wire (70 fF) slowed the clock edge at the pin to
+# 0.630 ns against the SRAM's limit of 0.595 ns at the slow corner. Each
+# gate goes just outside the halo, facing the pin, before the tree is
+# built, so that the tree's buffers drive the long wire instead, and
+# legalization puts it on the nearest free row.
+set dbu [$block getDefUnits]
+set reach [expr {round(22.0 * $dbu)}]
+foreach port {modulus ladder operand product_a product_b exponent} {
+  set gate [$block findInst u_${port}_port.u_macro_gate.u_cell]
+  set clock_pin ""
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set clock_pin $iterm
+    }
+  }
+  if {$clock_pin eq ""} {
+    error "the $port SRAM's clock gate drives no SRAM"
+  }
+  set box [[$clock_pin getInst] getBBox]
+  lassign [$clock_pin getAvgXY] found x y
+  set distances [list \
+    west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] \
+    south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
+  switch [lindex [lsort -stride 2 -index 1 -integer $distances] 0] {
+    west {set x [expr {[$box xMin] - $reach - [[$gate getMaster] getWidth]}]}
+    east {set x [expr {[$box xMax] + $reach}]}
+    south {set y [expr {[$box yMin] - $reach - [[$gate getMaster] getHeight]}]}
+    north {set y [expr {[$box yMax] + $reach}]}
+  }
+  lassign [$gate getLocation] old_x old_y
+  $gate setLocation $x $y
+  puts [format "Moved the %s SRAM's clock gate %.1f um, beside its clock pin" $port \
+    [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}]]
+}
+detailed_placement
+
 # Build both trees
 # The library's fanout limit of 8 binds clock nets too, so leaves are
 # clustered by 8 at most and the trunk is buffered every 200 um.
@@ -82,50 +122,8 @@ estimate_parasitics -placement
 
 # Split clock nets over the library's fanout limit
 # On the small cfg_clk tree the builder joined all 32 leaf buffers to the
-# root buffer. The loads of such a net are cut by place into groups of
-# eight at most, and each group gets a buffer of the driver's size at its
-# centre.
-set split_nets 0
-foreach net [concat [dict get [walk_clock_trees] trunk] [dict get [walk_clock_trees] leaf]] {
-  set loads {}
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } else {
-      lassign [$iterm getAvgXY] found x y
-      lappend loads [list $iterm $x $y]
-    }
-  }
-  if {[llength $loads] <= 8 || $driver eq ""} continue
-  incr split_nets
-  set groups [expr {int(ceil([llength $loads] / 8.0))}]
-  set columns [expr {int(ceil(sqrt($groups)))}]
-  set per_column [expr {int(ceil([llength $loads] / double($columns)))}]
-  set by_x [lsort -integer -index 1 $loads]
-  set group 0
-  for {set first 0} {$first < [llength $by_x]} {incr first $per_column} {
-    set column [lsort -integer -index 2 [lrange $by_x $first [expr {$first + $per_column - 1}]]]
-    for {set start 0} {$start < [llength $column]} {incr start 8} {
-      set members [lrange $column $start [expr {$start + 7}]]
-      set pins {}
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach member $members {
-        lassign $member iterm x y
-        lappend pins [pin_name $iterm]
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-      }
-      incr group
-      set dbu [$block getDefUnits]
-      insert_buffer -net [get_nets [$net getName]] -load_pins [get_pins $pins] -buffer_cell [[$driver getMaster] getName] \
-        -location [list [expr {$sum_x / [llength $members] / $dbu}] [expr {$sum_y / [llength $members] / $dbu}]] \
-        -buffer_name clkbuf_split_${split_nets}_$group -net_name clknet_split_${split_nets}_$group
-    }
-  }
-  puts "Split [$net getName], [llength $loads] loads, into $group groups"
-}
+# root buffer.
+split_clock_nets
 estimate_parasitics -placement
 
 # Delay cfg_clk to core_clk's insertion delay

@@ -53,7 +53,8 @@ $(ECO2_BUILD)/synth.v: $(wildcard $(PROJECT_DIR)/rtl/*.sv) $(ECO1_DIR)/rtl.patch
 
 # Run one OpenROAD stage on this build folder
 # The release's stage scripts read and write $FLOW_BUILD, so they serve
-# unchanged. The power grid and the eco stage's count of rounds are new.
+# unchanged. The power grid, the split of clock nets over the fanout limit
+# in the tree stage and the eco stage's count of rounds are new.
 define eco2_stage
 @mkdir -p $(ECO2_BUILD)/logs
 $(call content_stage,eco2_$(1),cd $(PROJECT_DIR) && FLOW_BUILD=$(ECO2_BUILD) FLOW_THREADS=$(or $(3),$(FLOW_THREADS)) \
@@ -81,8 +82,8 @@ $(ECO2_BUILD)/pdn.odb: $(ECO2_BUILD)/floorplan.odb $(STAGE_COMMON) $(ECO2_DIR)/p
 $(ECO2_BUILD)/place.odb: $(ECO2_BUILD)/pdn.odb $(STAGE_COMMON) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_chains.tcl
 	$(call eco2_stage,place,flow/place.tcl)
 
-$(ECO2_BUILD)/cts.odb: $(ECO2_BUILD)/place.odb $(STAGE_COMMON) $(FLOW_DIR)/cts.tcl
-	$(call eco2_stage,cts,flow/cts.tcl)
+$(ECO2_BUILD)/cts.odb: $(ECO2_BUILD)/place.odb $(STAGE_COMMON) $(FLOW_DIR)/cts.tcl $(ECO2_DIR)/cts.tcl $(PROJECT_DIR)/pke4/clock_tree.tcl
+	$(call eco2_stage,cts,eco/eco2/cts.tcl)
 
 $(ECO2_BUILD)/grt.odb: $(ECO2_BUILD)/cts.odb $(STAGE_COMMON) $(FLOW_DIR)/route.tcl
 	$(call eco2_stage,grt,flow/route.tcl,$(ROUTE_THREADS))
