@@ -131,9 +131,66 @@ Its figures: setup +0.078 ns and hold +0.055 ns (func), shift setup +19.68 ns, D
 
 Its figures: setup +0.090 ns and hold +0.056 ns (func), shift setup +19.61 ns, DRC 0, IR drop 0.071% (0.85 mV), 63.9 mW, 41,689 placed cells, 62.4%.
 
-The derivative's one ``signoff`` miss is ``electrical``: ``u_mem_operand.u_macro/A_CLK`` slews 0.630 ns at the slow corner against the macro's limit of 0.595 ns, in both modes. The pin is driven straight from its clock gate (``sg13g2_slgcp_1``, the kit's only size), which on this layout stands 43 um west of the macro's outline. The cause of the longer transition is not traced yet, and a buffer on the net by ECO is the planned fix. Its own checks pass but two. ``pke4_check_clock_wires`` finds 2 of 1,211 clock nets with other wires after the ECO rounds than after detailed routing (``clknet_leaf_267_core_clk_regs`` and ``clknet_leaf_77_g_element[1].u_element.clk``), not traced yet. ``pke4_checks_negative`` failed its checksum case, which reads release 1.0's and 1.1's layouts, since they were not built in this folder.
+The derivative's one ``signoff`` miss was ``electrical``: ``u_mem_operand.u_macro/A_CLK`` slewed 0.630 ns at the slow corner against the macro's limit of 0.595 ns, in both modes. Two own checks failed: ``pke4_check_clock_wires`` found 2 of 1,211 clock nets with other wires after the ECO rounds than after detailed routing (``clknet_leaf_267_core_clk_regs`` and ``clknet_leaf_77_g_element[1].u_element.clk``), and ``pke4_checks_negative`` failed its checksum case, which reads release 1.0's and 1.1's layouts, since they were not built in this folder.
 
-Release 1.2 fails ``electrical`` (fanout, both modes, every corner) and its own check ``report_clock_trees`` on one net: ``clknet_0_cfg_clk`` drives 32 ``sg13g2_buf_16`` leaf buffers, over the fanout limit of 8. The release's tree stage built it so (its ``cts.odb`` already has it), where release 1.0's root drives 8 buffers. The derivative's tree stage cuts every clock net over eight loads and passes.
+Release 1.2 failed ``electrical`` (fanout, both modes, every corner) and its own check ``report_clock_trees`` on one net: ``clknet_0_cfg_clk`` drove 32 ``sg13g2_buf_16`` leaf buffers, over the fanout limit of 8. The release's tree stage built it so (its ``cts.odb`` already had it), where release 1.0's root drives 8 buffers. The derivative's tree stage cuts every clock net over eight loads and passed.
 
-The misses are listed in ``signoff/pending``. None of them was mended in this run.
+Tree stages mended
+------------------
 
+The causes, read from the layouts of d508c17:
+
+- Release 1.2's fanout: the tree builder joined all 32 leaf buffers of ``cfg_clk`` to its root, as it did on the derivative, whose tree stage splits such nets. ``split_clock_nets`` moves from ``pke4/cts.tcl`` into ``pke4/clock_tree.tcl`` unchanged, and release 1.2's tree stage (``eco/eco2/cts.tcl``) is the release's ``flow/cts.tcl`` with that split run right after the tree builder, so that the SRAMs' clock gates, ``cfg_clk``'s delay to ``core_clk`` and the repairs see the split tree. ``flow/cts.tcl`` is unchanged.
+- The derivative's slew: the operand SRAM's clock gate (``sg13g2_slgcp_1``, the kit's only size) drives the SRAM's clock pin alone, and the placer had left it 302 um from that pin, by the logic that drives its enable: 70 fF of wire. The ladder SRAM's gate stood 366 um away (0.426 ns). Before the tree is built, the derivative's tree stage now puts each of the six gates just outside the halo facing its clock pin, as placement puts the SRAMs' capture registers, so that the tree's buffers drive the long wire.
+- The two clock wires: in both nets the router shifted a Metal2 pin-access segment and its Via2 by one track (about 1 um) beside a hold buffer that the first ECO round placed there (``hold21473`` and ``hold21475``, ``sg13g2_dlygate4sd3_1``). The rounds route only the nets whose pins changed, but the router still moves a neighbour's wire where a new cell needs the track. No change was made for it; ``pke4_check_clock_wires`` goes on guarding it.
+- The checksum case of ``pke4_checks_negative``: this build folder now holds releases 1.0 and 1.1 as built from bfb8b4d's scripts, which equal their committed checksums (``release_checksums``, all 4 files match).
+
+Both layouts were built again from their tree stages by the scripts of da32afc, in the same build folder, at 4 threads up to the tree stage and 8 for routing. Placement was not run again.
+
+.. list-table:: Both layouts of da32afc by stage (slow corner setup, fast corner hold)
+   :header-rows: 1
+
+   * - Stage
+     - Release 1.2
+     - Jericho-PKE4
+   * - Tree stage (placement parasitics)
+     - +0.062 ns, hold +0.040 ns, 62.1%, 388 hold buffers
+     - -0.004 ns, hold +0.038 ns, 62.5%
+   * - Global route after repair
+     - -0.273 ns, hold +0.048 ns
+     - -0.197 ns, hold +0.054 ns
+   * - Eco stage, first round before repair (extracted)
+     - -0.023 ns, hold -0.011 ns, 7 slew misses
+     - -0.096 ns, hold +0.047 ns
+   * - Eco stage, after its last round (extracted)
+     - +0.107 ns, hold +0.053 ns, 62.4% (three rounds, the third found nothing)
+     - +0.130 ns, hold +0.056 ns, 62.7% (two ECO rounds, 20 cells changed, the second found nothing)
+   * - SRAM clock pins, slow corner slew (``final.spef``)
+     - 0.094 to 0.431 ns, the operand SRAM's 0.431 ns (its gate 267 um from the pin, by the release's tree stage)
+     - 0.087 to 0.107 ns, the operand SRAM's 0.107 ns
+   * - Carry loop, worst (``report_carry_loop``)
+     - +0.423 ns
+     - +1.012 ns
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=4`` then ran in that folder on c90460d. Releases 1.0 and 1.1 matched their checksums, and every own check passed on all four layouts: on release 1.2 ``report_clock_trees`` (largest clock fanout 8 in both trees), ``check_macro_grid`` and its negative test among them, and on the derivative ``pke4_check_clock_wires`` (all 1,210 clock nets keep their detailed-routed wires), ``pke4_check_trunk_registers``, ``pke4_check_trunk_rule``, ``pke4_check_spares`` (476 spares in 68 clusters) and ``pke4_checks_negative``. Its ``signoff`` runs of release 1.2 and the derivative failed ``electrical`` only on the pending rows, with nothing failing under them ("remove the row"), and were stopped in their DRC decks. With ``signoff/pending`` emptied (4072240) both ran again (``signoff run --record -j 4``), beside the release runs of that ``make signoff``. Release 1.2:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 2074 s
+   PASS  rtl          6 of 6 items passed, 3412 s
+   PASS  drc          3 of 3 items passed, 3417 s
+   SIGNOFF PASS jericho_pke_eco2: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures: setup +0.107 ns at slow and hold +0.067 ns at fast (func), shift setup +19.63 ns, DRC 0, IR drop 0.073% (0.88 mV), 63.9 mW, 41,655 placed cells, 62.4%. The derivative passed every check but one:
+
+.. code-block:: text
+
+   FAIL  rtl          4 of 6 items passed, 3895 s
+           fail registers: 621 of 5815 registers' next states differ from the RTL: u_exponent_port.port_flip_bit,
+             u_ladder_port.port_flip_bit, u_ladder_port.port_tag, u_modulus_port.port_flip_bit, ... and 616 more
+           fail macros: 4 of 1180 macro inputs differ from the RTL: u_mem_product_b.u_macro/A_REN, u_mem_operand.u_macro/A_REN,
+             u_mem_modulus.u_macro/A_REN, u_mem_ladder.u_macro/A_REN
+           note: 264 registers of the RTL have no partner: u_product_b_port.output_read, u_tail.held_limb[15], ...
+   SIGNOFF FAIL jericho_pke4 (not signed off): 28 passed; failed: rtl; not applicable: frozen, rebuilt, levels, faults, record
+
+``signoff run signoff/jericho_pke4.toml --only rtl`` on the same files then passed (7 of 7 items in 218 s; one of 18,853 compare points, ``u_sequencer.pass_index[6]``, rests on random cycles), and a full run alone on the idle machine failed ``rtl`` again with the same figures (3303 s), its other 28 checks passing. A second ``--only lock,rtl`` run passed too. ``equiv`` proved the final netlist equal to ``synth.v`` in both full runs, ``gatesim`` passed the bench on both netlists, and the same ``synth.v`` and RTL passed ``rtl`` in the full run on the layout of d508c17. Since the verdict on the same files changes with the checks run beside it, the two items stand in ``signoff/pending`` as a tool fault, with the ``--only rtl`` run and ``equiv`` standing in. The cause inside ``signoff`` was not traced, and the derivative is not signed off. Its figures from the last full run: setup +0.154 ns at slow and hold +0.052 ns at fast (func), shift setup +19.56 ns, DRC 0, IR drop 0.069%, 73.0 mW (21.3 mW in the clock trees), 48,815 placed cells and 39,485 logic cells, 62.7%.

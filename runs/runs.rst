@@ -416,3 +416,23 @@ Every run that decided something is listed here, newest last. Timing is at the s
      - 0
      - 1,207,419, 62.8%
      - ``eco2.rst``
+   * - Release 1.2, tree stage with the split of clock nets, final layout
+     - da32afc
+     - GDS
+     - +0.107
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 1,094,416, 62.4%
+     - ``eco2.rst``
+   * - Jericho-PKE4 with the SRAM clock gates beside their pins, final layout
+     - da32afc
+     - GDS
+     - +0.130
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 1,205,218, 62.7%
+     - ``eco2.rst``
