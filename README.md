@@ -152,7 +152,7 @@ The targets of release 1.0 against its own run. Every figure comes from the rele
 | `make check_floorplan` | Holds the placed design to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 
-CI runs `.ci/run`: the model tests, `signoff` on the sources (lock, design, bench, coverage and mutants), `signoff` on release 1.2's and the derivative's sources (lock, design, bench and coverage), the placement of releases 1.0 and 1.2 and of the derivative with their floorplan checks and early runs, the grid check on the two mended placements and its rejection of release 1.0's grid, and the release's negative floorplan test. A dry run in a clean clone with an empty HOME passed all 21 steps in 1,023 s on d508c17, beside two layout runs. The derivative's mutants run outside CI (`make pke4_mutants`), since they take eight minutes. `make signoff` runs outside CI. From an empty build folder at THREADS=8 it took 2 h 51 min for the release: 95 minutes to the GDS (detailed routing 30, the eco stage 47), the own checks, and `signoff`, whose DRC decks alone took 67 minutes.
+CI runs `.ci/run`: the model tests, `signoff` on the sources (lock, design, bench, coverage and mutants), `signoff` on release 1.2's and the derivative's sources (lock, design, bench and coverage), the placement of releases 1.0 and 1.2 and of the derivative with their floorplan checks and early runs, the grid check on the two mended placements and its rejection of release 1.0's grid, and the release's negative floorplan test. A dry run in a clean clone with an empty HOME passed all 21 steps in about 11 minutes on 4072240, beside one `signoff` run. The derivative's mutants run outside CI (`make pke4_mutants`), since they take eight minutes. `make signoff` runs outside CI. From an empty build folder at THREADS=8 it took 2 h 51 min for the release: 95 minutes to the GDS (detailed routing 30, the eco stage 47), the own checks, and `signoff`, whose DRC decks alone took 67 minutes.
 
 Required tools: `signoff` (the sign-off command of this machine), OpenROAD with OpenSTA, Yosys with its built-in Slang frontend, Verilator 5, Icarus Verilog 13 or later (`make signoff` only), KLayout with its Python module in `$PYTHON_EXE`, OpenROAD-flow-scripts in `$FLOW_HOME` and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs Debian's `rumur`.
 
