@@ -114,6 +114,10 @@ release_checksums: $(FLOW_BUILD)/final.gds $(ECO1_BUILD)/final.gds
 
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIGS = jericho_pke jericho_pke_eco1 jericho_pke_eco2 jericho_pke4
+# The derivative's sign-off runs with 12 job slots. With 4, the DRC decks
+# hold every slot while rtl waits to read the RTL a second way, and rtl then
+# fails to pair the derivative's registers; with 12 it passes (runs/eco2.rst).
+PKE4_SIGNOFF_THREADS ?= 12
 signoff: layouts
 	@status=0; \
 	scripts/release_checksums.sh check || status=1; \
@@ -125,7 +129,8 @@ signoff: layouts
 	cat build/own_checks_1.0.log build/own_checks_eco1.log build/own_checks_eco2.log build/own_checks_pke4.log; \
 	runs=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$$config > build/signoff_$$config.log 2>&1 & runs="$$runs $$!"; \
+	  jobs=$(THREADS); [ $$config = jericho_pke4 ] && jobs=$(PKE4_SIGNOFF_THREADS); \
+	  signoff run signoff/$$config.toml -j $$jobs $(SIGNOFF_FLAGS) --out build/signoff/$$config > build/signoff_$$config.log 2>&1 & runs="$$runs $$!"; \
 	done; \
 	for job in $$runs; do wait $$job || status=1; done; \
 	for config in $(SIGNOFF_CONFIGS); do cat build/signoff_$$config.log; done; \

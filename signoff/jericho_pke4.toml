@@ -5,6 +5,10 @@ design = "pke4/design.json"
 # rising edges coincides with one of core_clk's at the pins.
 related_clocks = [["cfg_clk", "core_clk"]]
 
+# Four elements make the largest netlist the project signs off (81,000
+# synthesized cells): every tool's time-out is tripled.
+patience = 3
+
 [files]
 synth = "build/pke4/synth.v"
 odb = "build/pke4/final.odb"
