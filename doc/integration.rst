@@ -282,14 +282,14 @@ Scan is full, with eight chains. Each runs on one clock, and the longest needs 7
 Jericho-PKE4
 ------------
 
-Jericho-PKE4 is the same block with four processing elements instead of three. It has the ports, registers, modes and constraints of release 1.2, LOCK and the defect mends included, and CONFIG reports four elements. A 2048-bit multiply takes 4,440 cycles and each 1024-bit exponentiation of the workload 23,656. ``make views_pke4`` writes its views from the layout in ``build/pke4`` to ``build/views_pke4``, with the list of spare cells, and checks them with ``check_views``. The derivative's RTL differs from release 1.2 only inside the sequencer and the chain tail, where the product-bank bits are constants at four elements (``pke4/rtl.patch``), so what is seen at the ports and registers is unchanged. The derivative is not signed off yet (``runs/eco2.rst``). The figures below come from its layout built by the scripts of 4132887, before the defect mends.
+Jericho-PKE4 is the same block with four processing elements instead of three. It has the ports, registers, modes and constraints of release 1.2, LOCK and the defect mends included, and CONFIG reports four elements. A 2048-bit multiply takes 4,440 cycles and each 1024-bit exponentiation of the workload 23,656. ``make views_pke4`` writes its views from the layout in ``build/pke4`` to ``build/views_pke4``, with the list of spare cells, and checks them with ``check_views``. The derivative's RTL differs from release 1.2 only inside the sequencer and the chain tail, where the product-bank bits are constants at four elements (``pke4/rtl.patch``), so what is seen at the ports and registers is unchanged. The derivative is signed off on its layout of da32afc (``SIGNOFF PASS jericho_pke4: 29 passed``, run on 8c12427, ``runs/eco2.rst``), and the figures below come from that layout and that run.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Jericho-PKE4
-     - Release 1.1
+     - Release 1.2
    * - Die
      - 1,774.56 x 1,118.88 um
      - 1,695.84 x 1,069.74 um
@@ -297,8 +297,8 @@ Jericho-PKE4 is the same block with four processing elements instead of three. I
      - 1,754.40 x 1,096.20 um
      - 1,675.68 x 1,047.06 um
    * - Scan chains
-     - ``cfg_clk`` 160 flops, ``core_clk`` 797, 797, 797, 797, 797, 799 and 792
-     - ``cfg_clk`` 160 flops, ``core_clk`` 710 to 712
+     - ``cfg_clk`` 161 flops, ``core_clk`` 797, 797, 797, 797, 797, 799 and 793
+     - ``cfg_clk`` 161 flops, ``core_clk`` 706 to 712
    * - Longest shift
      - 799 cycles
      - 712 cycles
@@ -307,10 +307,10 @@ Jericho-PKE4 is the same block with four processing elements instead of three. I
      - 33 a rail
    * - Power at typical, workload run
      - 73.0 mW
-     - 63.6 mW
+     - 63.9 mW
    * - Static IR drop
-     - 0.087%
-     - 0.064%
+     - 0.069%
+     - 0.073%
 
 The pins keep their sides and order rules. On the placed layout the west pins lie at y = 698.04 to 725.76 um, the result pins on the east edge at y = 213.36 to 241.08 um below ``u_mem_operand``, and the north and south pins from x = 1,263.36 um eastward, with ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]`` again at the far east end of the north side. The pin placer orders each group, so take the order from ``jericho_pke_pins.txt``.
 

@@ -193,4 +193,51 @@ Its figures: setup +0.107 ns at slow and hold +0.067 ns at fast (func), shift se
            note: 264 registers of the RTL have no partner: u_product_b_port.output_read, u_tail.held_limb[15], ...
    SIGNOFF FAIL jericho_pke4 (not signed off): 28 passed; failed: rtl; not applicable: frozen, rebuilt, levels, faults, record
 
-``signoff run signoff/jericho_pke4.toml --only rtl`` on the same files then passed (7 of 7 items in 218 s; one of 18,853 compare points, ``u_sequencer.pass_index[6]``, rests on random cycles), and a full run alone on the idle machine failed ``rtl`` again with the same figures (3303 s), its other 28 checks passing. A second ``--only lock,rtl`` run passed too. ``equiv`` proved the final netlist equal to ``synth.v`` in both full runs, ``gatesim`` passed the bench on both netlists, and the same ``synth.v`` and RTL passed ``rtl`` in the full run on the layout of d508c17. Since the verdict on the same files changes with the checks run beside it, the two items stand in ``signoff/pending`` as a tool fault, with the ``--only rtl`` run and ``equiv`` standing in. The cause inside ``signoff`` was not traced, and the derivative is not signed off. Its figures from the last full run: setup +0.154 ns at slow and hold +0.052 ns at fast (func), shift setup +19.56 ns, DRC 0, IR drop 0.069%, 73.0 mW (21.3 mW in the clock trees), 48,815 placed cells and 39,485 logic cells, 62.7%.
+``signoff run signoff/jericho_pke4.toml --only rtl`` on the same files then passed (7 of 7 items in 218 s; one of 18,853 compare points, ``u_sequencer.pass_index[6]``, rests on random cycles), and a full run alone on the idle machine failed ``rtl`` again with the same figures (3303 s), its other 28 checks passing. A second ``--only lock,rtl`` run passed too. ``equiv`` proved the final netlist equal to ``synth.v`` in both full runs, ``gatesim`` passed the bench on both netlists, and the same ``synth.v`` and RTL passed ``rtl`` in the full run on the layout of d508c17. Since the verdict on the same files changes with the checks run beside it, the two items stood in ``signoff/pending`` at 76aed9f as a tool fault, with the ``--only rtl`` run and ``equiv`` standing in; the next section finds what the verdict follows, and the derivative's sign-off. Its figures from the last full run: setup +0.154 ns at slow and hold +0.052 ns at fast (func), shift setup +19.56 ns, DRC 0, IR drop 0.069%, 73.0 mW (21.3 mW in the clock trees), 48,815 placed cells and 39,485 logic cells, 62.7%.
+
+The derivative's ``rtl`` and the job slots
+------------------------------------------
+
+The derivative's two pending rows were tried again on 8c12427's configuration, which adds ``patience = 3`` (every tool's time-out tripled) and leaves the layout of da32afc as it was. Each run below used that layout and its ``synth.v``; only the checks run together and the job slots (``-j``) differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``-j``
+     - ``rtl``
+   * - Full run, 4072240 (twice) and 8c12427 (once)
+     - 4
+     - fails, 621 of 5,815 registers and four SRAM read enables, 2,912 to 3,895 s
+   * - ``--only rtl`` (twice), and with ``--seed`` 1, 2, 3 and 4
+     - 4, 2
+     - passes, 169 to 218 s
+   * - ``--only`` equiv,rtl; logic; lock,rtl; timing,rtl; layout,rtl
+     - 4
+     - passes, 176 to 354 s
+   * - ``--only`` function,rtl
+     - 4
+     - passes, 714 s
+   * - ``--only`` function,logic,layout,timing (every group but decks and project)
+     - 4
+     - passes, 926 s
+   * - ``--only`` decks,rtl
+     - 4
+     - stopped after 21 minutes in the failing runs' sequence (below)
+   * - Full run, 8c12427
+     - 12
+     - passes, 557 s: ``SIGNOFF PASS``
+
+The check's folder shows two sequences. In every passing run ``rtl`` reads the RTL three ways (``read_slang-written``, ``read_verilog-written``, ``read_slang-optimised``) within two to seven minutes and proves one 12,059-byte AIG. In every failing run, and in the decks probe, the third reading came 40 to 50 minutes after the first two, while the check proved and rewrote smaller AIGs (6,130 and 7,350 bytes) and, in the full runs, one of 364,920 bytes, before a last proof of a 12,063-byte AIG. In the decks probe the four slots were held by the kit's DRC decks (four KLayout processes) for those 20 minutes, and the ``signoff`` process itself ran at 18% of a core. So ``rtl`` appears to go on with its first readings when the third one has no slot, and to pair the registers worse from them; at 12 slots the DRC decks leave room and the check passes. This is read from the folder's files and the process list, not from ``signoff``'s code.
+
+The full run at 12 slots, on 8c12427 (``signoff run signoff/jericho_pke4.toml -j 12 --record``, 43 minutes):
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 557 s
+           note: not a full proof: 1 of 18853 compare points rest on 20000 random cycles (u_sequencer.pass_index[6])
+   PASS  lvs          11 of 11 items passed, 580 s
+   PASS  drc          3 of 3 items passed, 2556 s
+   SIGNOFF PASS jericho_pke4: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures equal those of the failing runs: setup +0.154 ns at slow and hold +0.052 ns at fast (func), shift setup +19.56 ns, DRC 0, IR drop 0.069%, 73.0 mW, 48,815 placed cells, 62.7% (``runs/signoff.csv``). ``make signoff`` now runs the derivative's sign-off with 12 slots (``PKE4_SIGNOFF_THREADS``) and the other three with ``THREADS``, and ``signoff/pending`` is empty.

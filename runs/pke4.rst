@@ -432,4 +432,4 @@ The worst setup path runs from ``u_head.out_valid`` to element 0's ``quotient_se
 Layout with the defect mends
 ----------------------------
 
-The derivative takes release 1.2's RTL and testbench patches and its grid stage (``runs/eco2.rst``), and its layout was built again from synthesis by the scripts of d508c17, and from its tree stage by those of da32afc, whose tree stage puts each SRAM's clock gate beside the SRAM's clock pin. That section gives its figures and its sign-off.
+The derivative takes release 1.2's RTL and testbench patches and its grid stage (``runs/eco2.rst``), and its layout was built again from synthesis by the scripts of d508c17, and from its tree stage by those of da32afc, whose tree stage puts each SRAM's clock gate beside the SRAM's clock pin. That section gives its figures and its sign-off (SIGNOFF PASS on 8c12427, at 12 job slots).

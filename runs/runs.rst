@@ -436,3 +436,13 @@ Every run that decided something is listed here, newest last. Timing is at the s
      - 0
      - 1,205,218, 62.7%
      - ``eco2.rst``
+   * - Jericho-PKE4, da32afc's layout signed off at 12 job slots (``SIGNOFF PASS``)
+     - 8c12427
+     - sign-off
+     - +0.154
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 1,205,218, 62.7%
+     - ``eco2.rst``

@@ -18,7 +18,7 @@ Four RTL defects were found at the ports of release 1.1 and Jericho-PKE4, and th
 
 The released `rtl/`, `tb/` and flow stay as they are. `eco/eco2/rtl.patch` and `eco/eco2/tb.patch` apply after ECO 1's patches, each defect has a bench test that fails without the mend (runs `restart`, `reset_events`, `resets` and `lengths`), and both configurations take them. Release 1.2 (`signoff/jericho_pke_eco2.toml`) is a new run of the release's stage scripts on the mended sources with the new grid stage (`eco/eco2/eco2.mk`), since the RTL change is too large for a gate-level ECO and the new straps lie where release 1.1 routes signals. Jericho-PKE4 is built by its own stages as before, with the mended sources and the same grid stage. ECO 1's scripts stay in the build, since `make signoff` still rebuilds release 1.1 against its checksums.
 
-Both mended layouts were first built by the scripts of d508c17, and each failed `signoff` on one electrical limit (`runs/eco2.rst`). Release 1.2's tree stage, the release's, left all 32 leaf buffers of `cfg_clk` on one root buffer (fanout 32, limit 8); its own tree stage, `eco/eco2/cts.tcl`, now runs the release's with the derivative's split of clock nets over eight loads right after the tree builder. The derivative's placer had left the operand SRAM's clock gate 302 um from the SRAM's clock pin, whose edge then slewed 0.630 ns against 0.595; its tree stage now puts each SRAM's clock gate beside its clock pin before the tree is built (0.087 to 0.107 ns at the six pins). Both layouts were built again from their tree stages by the scripts of da32afc in one build folder, which also held releases 1.0 and 1.1 as rebuilt from bfb8b4d's unchanged scripts (equal to their checksums). `make signoff SIGNOFF_FLAGS=--record THREADS=4` in that folder on c90460d passed every own check on all four layouts and signed off releases 1.0 and 1.1 again; release 1.2 was signed off after `signoff/pending` was emptied (4072240), and the derivative failed one check:
+Both mended layouts were first built by the scripts of d508c17, and each failed `signoff` on one electrical limit (`runs/eco2.rst`). Release 1.2's tree stage, the release's, left all 32 leaf buffers of `cfg_clk` on one root buffer (fanout 32, limit 8); its own tree stage, `eco/eco2/cts.tcl`, now runs the release's with the derivative's split of clock nets over eight loads right after the tree builder. The derivative's placer had left the operand SRAM's clock gate 302 um from the SRAM's clock pin, whose edge then slewed 0.630 ns against 0.595; its tree stage now puts each SRAM's clock gate beside its clock pin before the tree is built (0.087 to 0.107 ns at the six pins). Both layouts were built again from their tree stages by the scripts of da32afc in one build folder, which also held releases 1.0 and 1.1 as rebuilt from bfb8b4d's unchanged scripts (equal to their checksums). `make signoff SIGNOFF_FLAGS=--record THREADS=4` in that folder on c90460d passed every own check on all four layouts and signed off releases 1.0 and 1.1 again; release 1.2 was signed off after `signoff/pending` was emptied (4072240), and the derivative on 8c12427, at 12 job slots (below):
 
 | Figure | Release 1.2 | Jericho-PKE4 |
 |---|---|---|
@@ -30,15 +30,15 @@ Both mended layouts were first built by the scripts of d508c17, and each failed 
 | DRC, LVS | 0, clean | 0, clean |
 | Bench, coverage | 13 of 13, 99.8% of lines and 99.6% of branches | 13 of 13, 4,440 cycles for a 2048-bit multiply |
 | Own checks | all 13 pass | all 18 pass, all 1,210 clock nets keep their detailed-routed wires |
-| `signoff` | `SIGNOFF PASS jericho_pke_eco2: 29 passed` | `SIGNOFF FAIL jericho_pke4: 28 passed; failed: rtl` (see below) |
+| `signoff` | `SIGNOFF PASS jericho_pke_eco2: 29 passed` | `SIGNOFF PASS jericho_pke4: 29 passed` |
 
-`make signoff` itself ended in failure on that run, since its runs of release 1.2 and the derivative were stopped after they had failed `electrical` only on the emptied pending rows. The derivative's `rtl` then failed in both of its full `signoff` runs on 4072240, one beside three other runs and one alone, with the same figures (621 of 5,815 registers and the read enables of four SRAMs reported different, 264 RTL registers without a partner), while `signoff run signoff/jericho_pke4.toml --only rtl` on the same files passed (7 of 7 items in 218 s, one of 18,853 compare points on random cycles), twice. In the full runs `equiv` proved the final netlist equal to the synthesized one, and that synthesized netlist and RTL passed `rtl` in the full run on the layout of d508c17. A check whose verdict on the same files changes with the checks run beside it is listed as a tool fault in `signoff/pending` (`jericho_pke4:rtl:registers` and `:macros`), with the `--only rtl` run and `equiv` standing in; its cause inside `signoff` was not traced. The derivative is therefore not signed off: a full run with those rows would end SIGNOFF OPEN at best, and none has run.
+`make signoff` itself ended in failure on that run, since its runs of release 1.2 and the derivative were stopped after they had failed `electrical` only on the emptied pending rows. The derivative's `rtl` then failed in three full `signoff` runs at 4 job slots (`-j 4`), on 4072240 and 8c12427, with the same figures (621 of 5,815 registers and the read enables of four SRAMs reported different), while every `--only` run that left out the DRC and LVS decks passed it on the same files. In the failing runs `rtl` waited 40 to 50 minutes for a slot for its third reading of the RTL while the DRC decks held all four, and paired the registers from its first two readings. At 12 slots the full run on 8c12427 passed every check, with the same figures as the failing runs (`runs/eco2.rst`, The derivative's `rtl` and the job slots). `make signoff` therefore runs the derivative's sign-off with 12 slots (`PKE4_SIGNOFF_THREADS`). The files judged are the same at both slot counts, so the verdict follows the slots; the Open list below keeps that.
 
 ## Jericho-PKE4 (release 2.0)
 
 Jericho-PKE4 is release 1.2 built with four elements, the count that the specification plans, where the other releases have three. It has the same top module, ports, registers and modes, LOCK included, and CONFIG reports four elements. `pke4/sources.sh` writes its sources under `build/pke4/src` from the locked `rtl/` and `tb/` with ECO 1's patches, the defect mends, the element count and the derivative's own `pke4/rtl.patch`, and stops if an edit changes nothing. That patch makes the product-bank bits constants, since every pass count is even at four elements and synthesis dropped their registers, which `rtl` could then not pair. Its stages are the files in `pke4/`, which call the release's stage scripts where the step is the same, and it is signed off by `signoff/jericho_pke4.toml` against its own locked limits. The flow files that build releases 1.0 and 1.1 are unchanged (`git diff c265b77 -- flow eco/eco1/*.tcl eco/eco1/*.patch` is empty), and `make signoff` compares their rebuilt final DEF and netlist with the checksums in `signoff/release_checksums.txt`.
 
-`make signoff SIGNOFF_FLAGS=--record THREADS=5` ran on bfb8b4d in a fresh clone with an empty build folder and an empty HOME. It rebuilt releases 1.0 and 1.1 equal to their checksums (all four files match) and the derivative's layout with the figures below, and every own check passed on release 1.0's and release 1.1's layouts. On the derivative's, `check_views` and its negative test failed before they ran: the spare list was named by a relative path while its make rule names it by an absolute one, so make found no rule to write it (mended in e805b9f). The three `signoff` runs were stopped during their DRC decks, so that the machine could build the mended layouts, and release 2.0 is therefore not signed off. The derivative now carries the defect mends. Its mended layout of da32afc passes every `signoff` check but `rtl` (section above), in a build folder that kept the stages whose inputs had not changed. The one `make signoff` from an empty build folder that release 2.0 asks for has not run on it.
+`make signoff SIGNOFF_FLAGS=--record THREADS=5` ran on bfb8b4d in a fresh clone with an empty build folder and an empty HOME. It rebuilt releases 1.0 and 1.1 equal to their checksums (all four files match) and the derivative's layout with the figures below, and every own check passed on release 1.0's and release 1.1's layouts. On the derivative's, `check_views` and its negative test failed before they ran: the spare list was named by a relative path while its make rule names it by an absolute one, so make found no rule to write it (mended in e805b9f). The three `signoff` runs were stopped during their DRC decks, so that the machine could build the mended layouts, and release 2.0 is therefore not signed off. The derivative now carries the defect mends. Its mended layout of da32afc is signed off (`SIGNOFF PASS jericho_pke4: 29 passed`, 8c12427, section above), in a build folder that kept the stages whose inputs had not changed. The one `make signoff` from an empty build folder that release 2.0 asks for has not run on it.
 
 `doc/pke4_place.png` and `doc/pke4_route.png` show its layout placed and routed, with the release's arrangement in the larger outline.
 
@@ -186,8 +186,8 @@ Release 1.1 (ECO 1) adds the fault-injection lock on release 1.0's routed databa
 Release 2.0 adds Jericho-PKE4 (`runs/pke4.rst`): its sources from the locked RTL and testbench with ECO 1's patches and its own RTL patch, an outline from its first synthesis by the release's rule, the release's floorplan in that outline, a tree stage that hangs every register on a leaf buffer, routes the trunks at double spacing and places spare cells, ECO-only repair rounds that keep every clock wire, and own checks for each of these with spoiled inputs. The release's flow files are unchanged, and the rebuilt releases are held to committed checksums.
 
 Open (`runs/eco2.rst`, `runs/pke4.rst`):
-- Jericho-PKE4 is not signed off (`rtl`, above), and no `make signoff SIGNOFF_FLAGS=--record` from an empty build folder has yet ended SIGNOFF PASS for all four configurations. On c90460d it ran in a build folder that kept the unchanged stages: releases 1.0 and 1.1 passed with their checksums and every own check passed on all four layouts, but release 1.2's and the derivative's runs were stopped on two stale pending rows and run again alone (section above).
-- `rtl` on the derivative fails in full `signoff` runs and passes with `--only rtl` on the same files; the two rows in `signoff/pending` say so, and the cause inside `signoff` was not traced.
+- No `make signoff SIGNOFF_FLAGS=--record` from an empty build folder has yet ended SIGNOFF PASS for all four configurations. On c90460d it ran in a build folder that kept the unchanged stages: releases 1.0 and 1.1 passed with their checksums and every own check passed on all four layouts, but release 1.2's and the derivative's runs were stopped on two stale pending rows and run again alone (section above). Each configuration is signed off by a full run of its own: releases 1.0 and 1.1 in that `make signoff`, release 1.2 on 4072240, the derivative on 8c12427.
+- `rtl` on the derivative fails in full `signoff` runs at 4 job slots and passes at 12, and in every `--only` run without the DRC and LVS decks, on the same files. `make signoff` gives the derivative 12 slots; a full run at 4 would fail it again. The cause was read from the check's folder and the process list, not from the sign-off command's code.
 - Release 1.2's operand SRAM clock gate stands 267 um from its clock pin (slew 0.431 ns at slow against 0.595), since its tree stage is the release's; the derivative's tree stage puts the gates beside their pins.
 - Releases 1.0 and 1.1 keep the defects and the grid that they were released with: the two turned macros have no Metal5 grid there, and `check_macro_grid` rejects them. Release 1.2 carries the mends.
 - After detailed routing the derivative's later ECO rounds cannot repair setup, since every setup move there crashed OpenROAD (signal 11 in the global router's callbacks), and release 1.2's eco stage stops after two ECO rounds, since a third stopped in `repair_timing` (RSZ-0074). Setup must hold from the rounds that run.
