@@ -241,3 +241,8 @@ The full run at 12 slots, on 8c12427 (``signoff run signoff/jericho_pke4.toml -j
    SIGNOFF PASS jericho_pke4: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 Its figures equal those of the failing runs: setup +0.154 ns at slow and hold +0.052 ns at fast (func), shift setup +19.56 ns, DRC 0, IR drop 0.069%, 73.0 mW, 48,815 placed cells, 62.7% (``runs/signoff.csv``). ``make signoff`` now runs the derivative's sign-off with 12 slots (``PKE4_SIGNOFF_THREADS``) and the other three with ``THREADS``, and ``signoff/pending`` is empty.
+
+Both layouts from an empty build folder
+---------------------------------------
+
+``make -j 2 build/eco2/final.gds build/pke4/final.gds`` ran on 8c12427 in a fresh clone with an empty build folder (58 minutes for both chains side by side, at the pinned 4 threads to the tree stage and 8 from global routing on). Every database from the floorplan to ``final.odb``, and ``final.def`` and ``final.v``, equal byte for byte the signed-off layouts of release 1.2 and the derivative. ``synth.v`` differs only in its source-path attributes, ``final.spef`` only in its date line, and ``final.gds`` only in its time stamps: KLayout's layout comparison finds the two GDS files of each configuration equal. The sign-off runs above therefore judge what the committed scripts build. No ``make signoff`` from an empty build folder ran on these commits.

@@ -186,7 +186,7 @@ Release 1.1 (ECO 1) adds the fault-injection lock on release 1.0's routed databa
 Release 2.0 adds Jericho-PKE4 (`runs/pke4.rst`): its sources from the locked RTL and testbench with ECO 1's patches and its own RTL patch, an outline from its first synthesis by the release's rule, the release's floorplan in that outline, a tree stage that hangs every register on a leaf buffer, routes the trunks at double spacing and places spare cells, ECO-only repair rounds that keep every clock wire, and own checks for each of these with spoiled inputs. The release's flow files are unchanged, and the rebuilt releases are held to committed checksums.
 
 Open (`runs/eco2.rst`, `runs/pke4.rst`):
-- No `make signoff SIGNOFF_FLAGS=--record` from an empty build folder has yet ended SIGNOFF PASS for all four configurations. On c90460d it ran in a build folder that kept the unchanged stages: releases 1.0 and 1.1 passed with their checksums and every own check passed on all four layouts, but release 1.2's and the derivative's runs were stopped on two stale pending rows and run again alone (section above). Each configuration is signed off by a full run of its own: releases 1.0 and 1.1 in that `make signoff`, release 1.2 on 4072240, the derivative on 8c12427.
+- No `make signoff SIGNOFF_FLAGS=--record` from an empty build folder has yet ended SIGNOFF PASS for all four configurations. On c90460d it ran in a build folder that kept the unchanged stages: releases 1.0 and 1.1 passed with their checksums and every own check passed on all four layouts, but release 1.2's and the derivative's runs were stopped on two stale pending rows and run again alone (section above). Each configuration is signed off by a full run of its own: releases 1.0 and 1.1 in that `make signoff`, release 1.2 on 4072240, the derivative on 8c12427. Built again from an empty build folder on 8c12427, release 1.2's and the derivative's layouts equal the signed-off ones (the same databases, DEF and netlists byte for byte, and GDS files that KLayout finds equal; `runs/eco2.rst`), as releases 1.0 and 1.1 matched their checksums on bfb8b4d.
 - `rtl` on the derivative fails in full `signoff` runs at 4 job slots and passes at 12, and in every `--only` run without the DRC and LVS decks, on the same files. `make signoff` gives the derivative 12 slots; a full run at 4 would fail it again. The cause was read from the check's folder and the process list, not from the sign-off command's code.
 - Release 1.2's operand SRAM clock gate stands 267 um from its clock pin (slew 0.431 ns at slow against 0.595), since its tree stage is the release's; the derivative's tree stage puts the gates beside their pins.
 - Releases 1.0 and 1.1 keep the defects and the grid that they were released with: the two turned macros have no Metal5 grid there, and `check_macro_grid` rejects them. Release 1.2 carries the mends.
