@@ -446,3 +446,13 @@ Every run that decided something is listed here, newest last. Timing is at the s
      - 0
      - 1,205,218, 62.7%
      - ``eco2.rst``
+   * - Release 1.2 and Jericho-PKE4 from an empty build folder, equal to the signed-off layouts
+     - 8c12427
+     - GDS
+     - +0.107, +0.130
+     - 0
+     - +0.053, +0.056
+     - 0
+     - 0
+     - 1,094,416, 62.4%; 1,205,218, 62.7%
+     - ``eco2.rst``
